@@ -34,7 +34,7 @@ Clocks and resets
 
 Both resets may be asserted at any time and are released synchronously to
 their own clock, as AMBA requires. Each clock must run while its reset is
-low, because every register has a synchronous reset. The minimum lengths
+low, because every register that has a reset has a synchronous one. The minimum lengths
 cover the longest chain that each reset has to clear: ``rst_n`` passes
 through two registered stages to reach the lanes and the core's halves of
 the clock-domain handshakes, and ``hresetn`` has to outlast the two-stage
@@ -151,7 +151,8 @@ Result format, 64 bits:
    * - 63:58
      - zero
    * - 57
-     - incomplete: some pair of the query may be missing from the counts
+     - incomplete: a pair of the query was lost or a memory response was
+       an error, so the counts may be inexact
    * - 56
      - valid, always 1 in a slot that TKEEP marks
    * - 55:32
@@ -252,6 +253,9 @@ PARTITION_CAPACITY, a region holds ``2**C`` bursts, and burst ``b`` of
 region ``r`` of lane ``l`` is at::
 
     address = SPILL_BASE * 4096 + ((l * 16 + r) * 2**C + b) * 128
+
+The sum wraps modulo 2**40. Software keeps the spill area below that
+limit.
 
 Control port (``ahb_*``)
 ------------------------
@@ -381,6 +385,9 @@ Read-only registers come from a snapshot of the core's state that is
 refreshed continuously by a four-phase handshake. A snapshot is never more
 than 40 ``hclk`` cycles old when it is read, and all its bits belong to one
 ``clk`` cycle.
+After ``hresetn`` the read-only registers read 0 until the first
+snapshot arrives, within 40 ``hclk`` cycles of the release. PAIRS_IN,
+OUT_OF_BLOCK, SPILL_RECORDS and RESULTS wrap modulo ``2**32``.
 
 STATUS bits:
 
@@ -414,7 +421,8 @@ Query control
 
 A START write copies THRESHOLD, GROUP_BASE, SPILL_BASE and
 PARTITION_CAPACITY into holding registers and raises a request to the
-core. The holding registers change only while no request is pending, so a
+core. The holding registers change only while the request and its
+acknowledge are both low, and ``hresetn`` does not reset them, so a
 configuration write after START affects the next query only. The core
 takes the request when it is idle and READY, captures the holding
 registers, clears ERROR and the counters, and opens the ingress stream.
