@@ -1,0 +1,344 @@
+module agg_lane_spill (
+  input  wire         clk,
+  input  wire         reset,
+  input  wire         scan_en,
+  input  wire         test_mode,
+
+  input  wire         query_start,
+  input  wire [3:0]   capacity,
+  input  wire         second_level,
+
+  input  wire         record_valid,
+  input  wire [2:0]   record_partition,
+  input  wire [55:0]  record_pair,
+
+  input  wire         flush_request,
+  input  wire         clear_level2,
+  input  wire [3:0]   region_select,
+  output wire [15:0]  region_bursts,
+  output wire         idle,
+
+  output reg          release_valid,
+  output reg  [2:0]   release_partition,
+  output reg  [4:0]   release_amount,
+  output reg          partition_full,
+
+  input  wire         grant,
+  output reg          spill_req,
+  output reg  [3:0]   spill_region,
+  output reg  [14:0]  spill_burst,
+  output reg          spill_valid,
+  output reg          spill_last,
+  output reg  [255:0] spill_data
+);
+
+  integer p;
+  integer i;
+
+  reg  [39:0]  fill;
+  reg  [7:0]   flush_pending;
+  reg          copy_active;
+  reg  [2:0]   copy_partition;
+  reg  [3:0]   copy_index;
+  reg  [4:0]   copy_amount;
+  reg          capture_valid;
+  reg  [3:0]   capture_index;
+  reg          capture_record;
+  reg          capture_last;
+  reg  [15:0]  buffer_valid;
+  reg  [895:0] buffer_pair;
+  reg  [3:0]   burst_region;
+  reg          burst_ready;
+  reg          send_active;
+  reg  [1:0]   send_beat;
+  reg  [255:0] burst_count;
+
+  // partition state
+  reg [7:0] partition_full_fill;
+  reg [7:0] partition_used;
+
+  always @(*) begin
+    for (p = 0; p < 8; p = p + 1) begin
+      partition_full_fill[p] = fill[5*p+4];
+      partition_used[p] = (fill[5*p +: 5] != 5'd0);
+    end
+  end
+
+  wire engine_busy;
+  wire gate_enable;
+  wire gated_clk;
+
+  assign engine_busy = copy_active | capture_valid | burst_ready | spill_req | send_active;
+  assign idle = ~engine_busy & ~|flush_pending & ~|partition_used;
+
+  assign gate_enable = reset | query_start | record_valid | flush_request | clear_level2 | grant
+                     | engine_busy | |flush_pending | |partition_full_fill
+                     | release_valid | partition_full | spill_valid;
+
+  agg_clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (gate_enable),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .gated_clk (gated_clk)
+  );
+
+  // staging buffer, row = partition * 16 + index
+  wire [6:0]  staging_write_row;
+  wire [63:0] staging_read_data;
+  reg  [3:0]  record_index;
+
+  always @(*) begin
+    record_index = 4'd0;
+    for (p = 0; p < 8; p = p + 1) begin
+      if (record_partition == p[2:0]) begin
+        record_index = fill[5*p +: 4];
+      end
+    end
+  end
+
+  assign staging_write_row = {record_partition, record_index};
+
+  agg_sram_128x64 u_staging (
+    .clk           (clk),
+    .read_enable   (copy_active),
+    .read_address  ({copy_partition, copy_index}),
+    .read_data     (staging_read_data),
+    .write_enable  (record_valid),
+    .write_address (staging_write_row),
+    .write_data    ({8'd0, record_pair}),
+    .write_mask    ({64{1'b1}})
+  );
+
+  wire unused_staging_bits;
+
+  assign unused_staging_bits = |staging_read_data[63:56];
+
+  // next partition to copy: a full one or one left to flush
+  wire [7:0] copy_candidate;
+  reg  [2:0] copy_choice;
+  wire       copy_start;
+
+  assign copy_candidate = partition_full_fill | flush_pending;
+
+  always @(*) begin
+    copy_choice = 3'd0;
+    for (p = 7; p >= 0; p = p - 1) begin
+      if (copy_candidate[p]) begin
+        copy_choice = p[2:0];
+      end
+    end
+  end
+
+  assign copy_start = ~engine_busy & |copy_candidate;
+
+  reg [4:0] choice_fill;
+
+  always @(*) begin
+    choice_fill = 5'd0;
+    for (p = 0; p < 8; p = p + 1) begin
+      if (copy_choice == p[2:0]) begin
+        choice_fill = fill[5*p +: 5];
+      end
+    end
+  end
+
+  // fill counts and flush requests
+  always @(posedge gated_clk) begin
+    if (reset) begin
+      fill <= 40'd0;
+      flush_pending <= 8'd0;
+    end else begin
+      for (p = 0; p < 8; p = p + 1) begin
+        if (copy_start && copy_choice == p[2:0]) begin
+          fill[5*p +: 5] <= 5'd0;
+        end else if (record_valid && record_partition == p[2:0]) begin
+          fill[5*p +: 5] <= fill[5*p +: 5] + 5'd1;
+        end
+        if (copy_start && copy_choice == p[2:0]) begin
+          flush_pending[p] <= 1'b0;
+        end else if (flush_request) begin
+          flush_pending[p] <= partition_used[p];
+        end
+      end
+    end
+  end
+
+  always @(posedge gated_clk) begin
+    if (reset) begin
+      release_valid <= 1'b0;
+    end else begin
+      release_valid <= copy_start;
+    end
+  end
+
+  always @(posedge gated_clk) begin
+    if (copy_start) begin
+      release_partition <= copy_choice;
+      release_amount <= choice_fill;
+    end
+  end
+
+  // copy into the burst buffer, one record a cycle
+  always @(posedge gated_clk) begin
+    if (reset) begin
+      copy_active <= 1'b0;
+      capture_valid <= 1'b0;
+    end else begin
+      if (copy_start) begin
+        copy_active <= 1'b1;
+      end else if (copy_active && copy_index == 4'd15) begin
+        copy_active <= 1'b0;
+      end
+      capture_valid <= copy_active;
+    end
+  end
+
+  always @(posedge gated_clk) begin
+    if (copy_start) begin
+      copy_partition <= copy_choice;
+      copy_amount <= choice_fill;
+      copy_index <= 4'd0;
+      burst_region <= {second_level, copy_choice};
+    end else if (copy_active) begin
+      copy_index <= copy_index + 4'd1;
+    end
+  end
+
+  always @(posedge gated_clk) begin
+    capture_index <= copy_index;
+    capture_record <= ({1'b0, copy_index} < copy_amount);
+    capture_last <= copy_active & (copy_index == 4'd15);
+  end
+
+  always @(posedge gated_clk) begin
+    if (capture_valid) begin
+      for (i = 0; i < 16; i = i + 1) begin
+        if (capture_index == i[3:0]) begin
+          buffer_valid[i] <= capture_record;
+          buffer_pair[56*i +: 56] <= capture_record ? staging_read_data[55:0] : 56'd0;
+        end
+      end
+    end
+  end
+
+  // burst offer, or drop when the region is full
+  reg  [15:0] region_count;
+  reg  [15:0] capacity_mask;
+  wire        region_full;
+
+  always @(*) begin
+    region_count = 16'd0;
+    for (i = 0; i < 16; i = i + 1) begin
+      if (burst_region == i[3:0]) begin
+        region_count = burst_count[16*i +: 16];
+      end
+    end
+    for (i = 0; i < 16; i = i + 1) begin
+      capacity_mask[i] = (i[3:0] >= capacity);
+    end
+  end
+
+  assign region_full = |(region_count & capacity_mask);
+
+  always @(posedge gated_clk) begin
+    if (reset) begin
+      burst_ready <= 1'b0;
+      spill_req <= 1'b0;
+      partition_full <= 1'b0;
+      burst_count <= 256'd0;
+    end else begin
+      partition_full <= 1'b0;
+      if (capture_valid && capture_last) begin
+        burst_ready <= 1'b1;
+      end else if (burst_ready) begin
+        burst_ready <= 1'b0;
+        if (region_full) begin
+          partition_full <= 1'b1;
+        end else begin
+          spill_req <= 1'b1;
+        end
+      end else if (grant && spill_req) begin
+        spill_req <= 1'b0;
+      end
+      if (query_start) begin
+        burst_count <= 256'd0;
+      end else if (burst_ready && !region_full) begin
+        for (i = 0; i < 16; i = i + 1) begin
+          if (burst_region == i[3:0]) begin
+            burst_count[16*i +: 16] <= burst_count[16*i +: 16] + 16'd1;
+          end
+        end
+      end else if (clear_level2) begin
+        burst_count[255:128] <= 128'd0;
+      end
+    end
+  end
+
+  always @(posedge gated_clk) begin
+    if (burst_ready) begin
+      spill_region <= burst_region;
+      spill_burst <= region_count[14:0];
+    end
+  end
+
+  // four beats back to back after the grant
+  reg [255:0] beat_data;
+  reg [1:0]   beat_number;
+  reg [3:0]   record_number;
+
+  always @(*) begin
+    beat_number = (grant && spill_req) ? 2'd0 : send_beat;
+    for (i = 0; i < 4; i = i + 1) begin
+      record_number = {beat_number, i[1:0]};
+      beat_data[64*i +: 64] = {7'd0, buffer_valid[record_number], buffer_pair[56*record_number +: 56]};
+    end
+  end
+
+  always @(posedge gated_clk) begin
+    if (reset) begin
+      send_active <= 1'b0;
+      send_beat <= 2'd0;
+      spill_valid <= 1'b0;
+      spill_last <= 1'b0;
+    end else begin
+      if (grant && spill_req) begin
+        send_active <= 1'b1;
+        send_beat <= 2'd1;
+        spill_valid <= 1'b1;
+        spill_last <= 1'b0;
+      end else if (send_active) begin
+        send_beat <= send_beat + 2'd1;
+        spill_valid <= 1'b1;
+        spill_last <= (send_beat == 2'd3);
+        if (send_beat == 2'd3) begin
+          send_active <= 1'b0;
+        end
+      end else begin
+        spill_valid <= 1'b0;
+        spill_last <= 1'b0;
+      end
+    end
+  end
+
+  always @(posedge gated_clk) begin
+    if ((grant && spill_req) || send_active) begin
+      spill_data <= beat_data;
+    end
+  end
+
+  // replay lengths
+  reg [15:0] selected_bursts;
+
+  always @(*) begin
+    selected_bursts = 16'd0;
+    for (i = 0; i < 16; i = i + 1) begin
+      if (region_select == i[3:0]) begin
+        selected_bursts = burst_count[16*i +: 16];
+      end
+    end
+  end
+
+  assign region_bursts = selected_bursts;
+
+endmodule

@@ -1,0 +1,145 @@
+module agg_crossbar #(
+    parameter LANES     = 8,
+    parameter BUS_WIDTH = 291
+) (
+    input  wire                 clk,
+    input  wire                 rst_n,
+    output wire                 advance,
+
+    input  wire                 in_valid,
+    input  wire [159:0]         in_pair,
+    input  wire [3:0]           in_mask,
+    input  wire [35:0]          in_slot,
+    input  wire [23:0]          in_part,
+    input  wire [63:0]          in_lane_hash,
+    input  wire                 in_replay,
+    input  wire [2:0]           in_lane,
+    input  wire [LANES-1:0]     in_end,
+
+    input  wire                 query_start,
+    input  wire [9:0]           threshold,
+    input  wire [3:0]           capacity,
+    input  wire [15:0]          group_base,
+    input  wire [LANES-1:0]     credit_return,
+
+    output wire [BUS_WIDTH-1:0] bus
+);
+
+    localparam integer LANE_INDEX = LANES;
+    localparam [3:0]   LANE_COUNT = LANE_INDEX[3:0];
+
+    // lane of each slot
+    wire [11:0] slot_lane;
+
+    genvar i;
+    genvar l;
+    generate
+        for (i = 0; i < 4; i = i + 1) begin : g_slot
+            // lane = (h[31:16] * LANES) >> 16
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire [19:0] scaled = {4'd0, in_lane_hash[16*i +: 16]} * {16'd0, LANE_COUNT};
+            /* verilator lint_on UNUSEDSIGNAL */
+            assign slot_lane[3*i +: 3] = in_replay ? in_lane : scaled[18:16];
+        end
+    endgenerate
+
+    // select masks and needed credits per lane
+    wire [4*LANES-1:0] lane_mask;
+    wire [4*LANES-1:0] lane_need;
+
+    generate
+        for (l = 0; l < LANES; l = l + 1) begin : g_select
+            wire [3:0] mask;
+            for (i = 0; i < 4; i = i + 1) begin : g_slot
+                assign mask[i] = in_mask[i] & (slot_lane[3*i +: 3] == l);
+            end
+            assign lane_mask[4*l +: 4] = mask;
+            assign lane_need[4*l]      = |mask;
+            assign lane_need[4*l+1]    = (mask[0] & (mask[1] | mask[2] | mask[3])) | (mask[1] & (mask[2] | mask[3])) | (mask[2] & mask[3]);
+            assign lane_need[4*l+2]    = (mask[0] & mask[1] & (mask[2] | mask[3])) | (mask[2] & mask[3] & (mask[0] | mask[1]));
+            assign lane_need[4*l+3]    = &mask;
+        end
+    endgenerate
+
+    // decision stage
+    reg                 held_valid;
+    reg [159:0]         held_pair;
+    reg [35:0]          held_slot;
+    reg [23:0]          held_part;
+    reg [4*LANES-1:0]   held_mask;
+    reg [4*LANES-1:0]   held_need;
+    reg [LANES-1:0]     held_end;
+
+    reg [4*LANES-1:0]   credit_at_least;
+    reg [5*LANES-1:0]   credit;
+    reg [LANES-1:0]     returned;
+
+    // need and credit are both thermometer codes of 1 to 4
+    wire [LANES-1:0] lane_ok;
+
+    generate
+        for (l = 0; l < LANES; l = l + 1) begin : g_ok
+            assign lane_ok[l] = &(~held_need[4*l +: 4] | credit_at_least[4*l +: 4]);
+        end
+    endgenerate
+
+    wire send = held_valid & (&lane_ok);
+
+    assign advance = ~held_valid | send;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            held_valid <= 1'b0;
+        else if (advance)
+            held_valid <= in_valid;
+    end
+
+    always @(posedge clk) begin
+        if (advance) begin
+            held_pair <= in_pair;
+            held_slot <= in_slot;
+            held_part <= in_part;
+            held_mask <= lane_mask;
+            held_need <= lane_need;
+            held_end  <= in_end;
+        end
+    end
+
+    // credit counters
+    always @(posedge clk) begin
+        if (!rst_n)
+            returned <= {LANES{1'b0}};
+        else
+            returned <= credit_return;
+    end
+
+    generate
+        for (l = 0; l < LANES; l = l + 1) begin : g_credit
+            wire [3:0] need     = held_need[4*l +: 4];
+            wire [2:0] taken    = {2'd0, need[0]} + {2'd0, need[1]} + {2'd0, need[2]} + {2'd0, need[3]};
+            wire [4:0] kept     = credit[5*l +: 5] + {4'd0, returned[l]};
+            wire [4:0] spent    = kept - {2'd0, taken};
+            wire [4:0] next     = send ? spent : kept;
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    credit[5*l +: 5]          <= 5'd24;
+                    credit_at_least[4*l +: 4] <= 4'b1111;
+                end else begin
+                    credit[5*l +: 5]          <= next;
+                    credit_at_least[4*l]      <= next >= 5'd1;
+                    credit_at_least[4*l+1]    <= next >= 5'd2;
+                    credit_at_least[4*l+2]    <= next >= 5'd3;
+                    credit_at_least[4*l+3]    <= next >= 5'd4;
+                end
+            end
+        end
+    endgenerate
+
+    // broadcast bus into the first column
+    assign bus = {group_base, capacity, threshold, query_start,
+                  held_end & {LANES{send}},
+                  held_mask & {4*LANES{send}},
+                  held_part, held_slot, held_pair};
+
+endmodule

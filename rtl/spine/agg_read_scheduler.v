@@ -1,0 +1,258 @@
+module agg_read_scheduler #(
+    parameter LANES = 8
+) (
+    input  wire                 clk,
+    input  wire                 port_rst_n,
+    input  wire                 rst_n,
+    input  wire                 enable,
+    input  wire [27:0]          spill_base,
+    input  wire [3:0]           capacity,
+
+    input  wire [LANES-1:0]     lane_replay_req,
+    input  wire [4*LANES-1:0]   lane_replay_region,
+    input  wire [16*LANES-1:0]  lane_replay_bursts,
+    output reg  [LANES-1:0]     replay_ack,
+
+    output wire [6:0]           query_id,
+    input  wire                 query_pending,
+
+    output wire                 m_axi_arvalid,
+    input  wire                 m_axi_arready,
+    output wire [7:0]           m_axi_arid,
+    output wire [39:0]          m_axi_araddr,
+    input  wire                 m_axi_rvalid,
+    output wire                 m_axi_rready,
+    input  wire [7:0]           m_axi_rid,
+    input  wire [255:0]         m_axi_rdata,
+    input  wire [1:0]           m_axi_rresp,
+    input  wire                 m_axi_rlast,
+
+    output wire                 beat_valid,
+    input  wire                 beat_ready,
+    output wire [255:0]         beat_data,
+    output wire [2:0]           beat_lane,
+    output wire                 beat_error,
+    output wire                 beat_end,
+
+    output reg  [LANES-1:0]     error_lane,
+    output reg                  read_error,
+    output wire                 idle
+);
+
+    localparam AR_SPACE = 4;
+    localparam integer LAST_INDEX = LANES - 1;
+    localparam [2:0] LAST_LANE = LAST_INDEX[2:0];
+
+    localparam [1:0] IDLE    = 2'd0;
+    localparam [1:0] WAIT    = 2'd1;
+    localparam [1:0] READ    = 2'd2;
+    localparam [1:0] RETURN  = 2'd3;
+
+    // lane requests, registered where they arrive
+    reg [LANES-1:0]    request;
+    reg [4*LANES-1:0]  request_region;
+    reg [16*LANES-1:0] request_bursts;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            request <= {LANES{1'b0}};
+        else
+            request <= lane_replay_req;
+    end
+
+    always @(posedge clk) begin
+        request_region <= lane_replay_region;
+        request_bursts <= lane_replay_bursts;
+    end
+
+    // read data port
+    wire         read_valid;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [266:0] read_beat;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    agg_skid_buffer #(.WIDTH(267)) u_read_skid (
+        .clk       (clk),
+        .rst_n     (port_rst_n),
+        .open      (enable),
+        .in_valid  (m_axi_rvalid),
+        .in_ready  (m_axi_rready),
+        .in_data   ({m_axi_rlast, m_axi_rresp, m_axi_rid, m_axi_rdata}),
+        .out_valid (read_valid),
+        .out_ready (beat_ready),
+        .out_data  (read_beat)
+    );
+
+    wire [2:0] read_lane  = read_beat[262:260];
+    wire       read_last  = read_beat[266];
+    wire       read_taken = read_valid & beat_ready;
+
+    // per-lane replay state
+    reg [2*LANES-1:0]  state;
+    reg [4*LANES-1:0]  region;
+    reg [16*LANES-1:0] total;
+    reg [16*LANES-1:0] issued;
+    reg [16*LANES-1:0] returned;
+    reg [LANES-1:0]    final_next;
+    reg [LANES-1:0]    seen_low;
+    reg [2:0]          check_lane;
+    reg [2:0]          ar_credit;
+
+    wire [LANES-1:0] reading;
+    wire [LANES-1:0] pick;
+
+    genvar l;
+    generate
+        for (l = 0; l < LANES; l = l + 1) begin : g_reading
+            assign reading[l] = state[2*l +: 2] == READ;
+        end
+    endgenerate
+
+    agg_round_robin #(.N(LANES)) u_arbiter (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .request (reading & {LANES{ar_credit != 3'd0}}),
+        .accept  (1'b1),
+        .grant   (pick)
+    );
+
+    wire issue_any = |pick;
+
+    reg [2:0] pick_lane;
+    integer k;
+    always @(*) begin
+        pick_lane = 3'd0;
+        for (k = 0; k < LANES; k = k + 1) begin
+            if (pick[k])
+                pick_lane = k[2:0];
+        end
+    end
+
+    // one lane a cycle is checked for outstanding writes to its region
+    assign query_id = {check_lane, region[4*check_lane +: 4]};
+
+    wire ar_pop = m_axi_arvalid & m_axi_arready;
+
+    assign beat_valid = read_valid;
+    assign beat_data  = read_beat[255:0];
+    assign beat_lane  = read_lane;
+    assign beat_error = read_beat[265:264] != 2'd0;
+    assign beat_end   = read_last & final_next[read_lane];
+
+    generate
+        for (l = 0; l < LANES; l = l + 1) begin : g_lane
+            localparam [2:0] LANE = l;
+            wire [1:0]  lane_state    = state[2*l +: 2];
+            wire        accept        = (lane_state == IDLE) & request[l] & seen_low[l];
+            wire        write_clear   = (lane_state == WAIT) & (check_lane == LANE) & ~query_pending;
+            wire        issue         = pick[l];
+            wire        last_issue    = issue & (issued[16*l +: 16] + 16'd1 == total[16*l +: 16]);
+            wire        burst_back    = read_taken & read_last & (read_lane == LANE);
+            wire [15:0] returned_next = returned[16*l +: 16] + 16'd1;
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    state[2*l +: 2] <= IDLE;
+                    replay_ack[l]   <= 1'b0;
+                    seen_low[l]     <= 1'b0;
+                end else begin
+                    replay_ack[l] <= accept;
+                    seen_low[l]   <= (seen_low[l] | ~request[l]) & ~accept;
+                    if (accept)
+                        state[2*l +: 2] <= WAIT;
+                    else if (write_clear)
+                        state[2*l +: 2] <= READ;
+                    else if (last_issue)
+                        state[2*l +: 2] <= RETURN;
+                    else if (burst_back & final_next[l])
+                        state[2*l +: 2] <= IDLE;
+                end
+            end
+
+            always @(posedge clk) begin
+                if (accept) begin
+                    region[4*l +: 4]    <= request_region[4*l +: 4];
+                    total[16*l +: 16]   <= request_bursts[16*l +: 16];
+                    issued[16*l +: 16]  <= 16'd0;
+                    returned[16*l +: 16] <= 16'd0;
+                    final_next[l]       <= request_bursts[16*l +: 16] == 16'd1;
+                end else begin
+                    if (issue)
+                        issued[16*l +: 16] <= issued[16*l +: 16] + 16'd1;
+                    if (burst_back) begin
+                        returned[16*l +: 16] <= returned_next;
+                        final_next[l]        <= returned_next + 16'd1 == total[16*l +: 16];
+                    end
+                end
+            end
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            check_lane <= 3'd0;
+            ar_credit  <= AR_SPACE;
+        end else begin
+            check_lane <= (check_lane == LAST_LANE) ? 3'd0 : check_lane + 3'd1;
+            ar_credit  <= ar_credit - {2'd0, issue_any} + {2'd0, ar_pop};
+        end
+    end
+
+    // addresses and the AR queue
+    wire        address_valid;
+    wire [7:0]  address_id;
+    wire [39:0] address;
+
+    agg_spill_address u_address (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .spill_base  (spill_base),
+        .capacity    (capacity),
+        .in_valid    (issue_any),
+        .in_lane     (pick_lane),
+        .in_region   (region[4*pick_lane +: 4]),
+        .in_burst    (issued[16*pick_lane +: 15]),
+        .out_valid   (address_valid),
+        .out_id      (address_id),
+        .out_address (address)
+    );
+
+    agg_fifo #(
+        .WIDTH       (48),
+        .DEPTH       (AR_SPACE - 1),
+        .PTR_WIDTH   (2),
+        .COUNT_WIDTH (2)
+    ) u_ar_queue (
+        .clk       (clk),
+        .rst_n     (port_rst_n),
+        .in_valid  (address_valid),
+        .in_data   ({address_id, address}),
+        .out_valid (m_axi_arvalid),
+        .out_ready (m_axi_arready),
+        .out_data  ({m_axi_arid, m_axi_araddr})
+    );
+
+    // error responses flag the lane that owns the data
+    wire read_fault = read_taken & beat_error;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            error_lane <= {LANES{1'b0}};
+            read_error <= 1'b0;
+        end else begin
+            error_lane <= {{(LANES-1){1'b0}}, read_fault} << read_lane;
+            read_error <= read_fault;
+        end
+    end
+
+    wire [LANES-1:0] lane_idle;
+
+    generate
+        for (l = 0; l < LANES; l = l + 1) begin : g_idle
+            assign lane_idle[l] = state[2*l +: 2] == IDLE;
+        end
+    endgenerate
+
+    assign idle = (&lane_idle) & (ar_credit == AR_SPACE) & ~read_valid;
+
+endmodule
