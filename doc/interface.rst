@@ -649,7 +649,13 @@ Handshake rules between spine and lane:
 - After a grant the spine grants the same lane again only after it has
   received that burst's ``spill_last``. The lane drops ``spill_req`` when it
   sees the grant and raises it again no earlier than the cycle after
-  ``spill_last``.
+  ``spill_last``. Because the ports are registered, ``spill_req`` and
+  ``stat_replay_req`` are still high at the port in the cycle after the
+  grant or acknowledge, so the spine ignores them then.
+- The first beat of a granted burst leaves the lane a fixed number of
+  cycles after ``ctl_spill_grant`` arrives, the same in every lane, and
+  the four beats follow back to back. The spine spaces its grants by this
+  so that beats of two lanes never meet in the spill chain.
 - The spine counts a burst as an outstanding write of its region from the
   grant until its write response. Reads of a region wait until the region
   has no outstanding write.
