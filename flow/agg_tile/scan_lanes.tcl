@@ -1,0 +1,138 @@
+# The RTL strings each lane chain c from scan_in[c] through every lane, and the stitch has put a spine chain on every
+# port pair. Here the lane chains go in front of the clk spine chains. The hclk spine chain keeps port pair 7 to itself,
+# so no chain mixes clocks, and lane chain 7 follows lane chain 6.
+set block [ord::get_db_block]
+set chain_count 8
+set fabric_chain [expr {$chain_count - 1}]
+
+proc port_net {name} {
+    set net [[[ord::get_db_block] findBTerm $name] getNet]
+    if {$net eq "NULL"} {
+        puts "error: port $name is not connected"
+        exit 1
+    }
+    return $net
+}
+
+proc pin_net {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# the load pin on the net, also behind buffers that repair may have put in
+proc load_on {net master pin} {
+    set nets [list $net]
+    for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach current $nets {
+            foreach iterm [$current getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set cell [[$inst getMaster] getName]
+                if {[string match $master $cell] && [[$iterm getMTerm] getName] eq $pin} {
+                    return $iterm
+                }
+                if {[string match BUF* $cell]} {
+                    lappend next [[$inst findITerm Y] getNet]
+                }
+            }
+        }
+        set nets $next
+    }
+    return NULL
+}
+
+# the clock port behind buffers, inverters and clock gates
+proc clock_port {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach port [$net getBTerms] {
+            return [$port getName]
+        }
+        set next NULL
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            foreach input [[$iterm getInst] getITerms] {
+                if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} {
+                    set next [$input getNet]
+                }
+            }
+        }
+        set net $next
+    }
+    return unknown
+}
+
+# spine chains as stitched, and their clocks
+set core_chains {}
+set fabric_spine {}
+for {set index 0} {$index < $chain_count} {incr index} {
+    set head [load_on [port_net "scan_in\[$index\]"] SDFH* SI]
+    if {$head eq "NULL"} {
+        puts "error: no spine chain starts at scan_in\[$index\]"
+        exit 1
+    }
+    set tail [port_net "scan_out\[$index\]"]
+    set chain [list $head $tail]
+    if {[clock_port [$head getInst]] eq "hclk"} {
+        if {[llength $fabric_spine]} {
+            puts "error: more than one hclk chain"
+            exit 1
+        }
+        set fabric_spine $chain
+    } else {
+        lappend core_chains $chain
+    }
+    $head disconnect
+    [$block findBTerm "scan_out\[$index\]"] disconnect
+}
+if {![llength $fabric_spine]} {
+    puts "error: no hclk chain"
+    exit 1
+}
+
+# lane chains from the RTL: first lane input and last lane output
+set lane_heads {}
+set lane_tails {}
+for {set index 0} {$index < $chain_count} {incr index} {
+    set net [port_net "scan_in\[$index\]"]
+    set head [load_on $net $lane_master "scan_in\[$index\]"]
+    if {$head eq "NULL"} {
+        puts "error: scan_in\[$index\] reaches no lane"
+        exit 1
+    }
+    set lanes 0
+    set entry $head
+    while {$entry ne "NULL" && $lanes < 16} {
+        set tail [[$entry getInst] findITerm "scan_out\[$index\]"]
+        set net [pin_net $tail]
+        set entry [load_on $net $lane_master "scan_in\[$index\]"]
+        incr lanes
+    }
+    lappend lane_heads $head
+    lappend lane_tails $net
+    puts "scan: lane chain $index through $lanes lanes"
+}
+
+# lane chain 7 behind lane chain 6
+set moved [lindex $lane_heads $fabric_chain]
+$moved disconnect
+$moved connect [lindex $lane_tails [expr {$fabric_chain - 1}]]
+lset lane_tails [expr {$fabric_chain - 1}] [lindex $lane_tails $fabric_chain]
+
+# clk chains: lanes, then a spine chain
+for {set index 0} {$index < $fabric_chain} {incr index} {
+    lassign [lindex $core_chains $index] head tail
+    $head connect [lindex $lane_tails $index]
+    [$block findBTerm "scan_out\[$index\]"] connect $tail
+}
+
+# the hclk chain alone on the last pair
+lassign $fabric_spine head tail
+$head connect [port_net "scan_in\[$fabric_chain\]"]
+[$block findBTerm "scan_out\[$fabric_chain\]"] connect $tail
+puts "scan: lane chains joined to $fabric_chain clk chains, hclk chain on scan_in\[$fabric_chain\]"
