@@ -1,0 +1,34 @@
+Runs
+====
+
+Each run that fixes a size or a choice of the implementation has a record in
+this folder, named by date and subject. The table gives the figures that later
+steps depend on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Date
+     - Record
+     - Design
+     - Cells
+     - Area (um2)
+     - Result
+   * - 2026-12-23
+     - ``2026-12-23-lane-trial-synthesis.rst``
+     - ``agg_lane``, trial synthesis
+     - 21,700 (4,818 registers)
+     - 3,012.1 cells, 1,966.3 macros
+     - outline 67.392 x 139.392 um
+   * - 2026-12-23
+     - ``2026-12-23-lane-trial-synthesis.rst``
+     - ``agg_lane``, placed
+     - 24,369 (no taps)
+     - 5,651 with macros and taps
+     - setup slack +366.9 ps at the slow corner, ideal clocks
+   * - 2026-12-23
+     - ``2026-12-23-lane-trial-synthesis.rst``
+     - ``agg_tile``, lanes as black boxes
+     - 36,653 at 7 lanes (36,826 at 8)
+     - 
+     - 7 lanes, about 217,000 cells as placed
