@@ -30,6 +30,11 @@ CELL_LEFS := $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_2
     $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef
 REGFILE_LEF := $(LEF_DIR)/fakeregfile_128x64.lef
 REGFILE_LIB := $(LIB_DIR)/fakeregfile_128x64.lib
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+# the tap cell comes from the R library
+CELL_GDS := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# the register file ships no layout
+GDS_ALLOW_EMPTY := fake.*
 
 # DFFHQx4 has no scan twin, and synthesis maps to plain flops that the scan swap replaces
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
@@ -40,6 +45,7 @@ export FLOW_ROOT := $(CURDIR)
 export FLOW_HOOKS := $(CURDIR)/$(PNR_HOOKS)
 
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
+LAYOUT_BASE := flow/lib/common.tcl flow/lib/helpers.tcl
 HOOKS := $(wildcard $(PNR_HOOKS)/*.tcl)
 KIT_FILES := $(TECH_LEF) $(CELL_LEFS) $(SLOW_LIBS) $(FAST_LIBS)
 
@@ -75,11 +81,12 @@ endef
 
 # layout stages of a hardened block: $(call layout_rules,NAME)
 define layout_rules
-$(1)_DESIGN_FILES = $$(wildcard flow/$(1)/*.tcl) $$(wildcard constraints/$(1)_*.sdc) $$(FLOW_LIB) $$(HOOKS)
+$(1)_DESIGN_FILES = $$(wildcard flow/$(1)/*.tcl) $$(wildcard constraints/$(1)_*.sdc) $$(LAYOUT_BASE) $$(HOOKS)
 $(1)_B = $$(BUILD)/$(1)
 
 $$($(1)_B)/stamps/2_floorplan: $$($(1)_B)/1_synth.v FORCE
-	@scripts/stamp.sh $$@ "$$(DONT_USE_CELLS)" $$< $$($(1)_DESIGN_FILES) scripts/scan_swap.tcl $$(KIT_FILES) $$($(1)_MACRO_LEFS) $$($(1)_MACRO_LIBS)
+	@scripts/stamp.sh $$@ "$$(DONT_USE_CELLS)" $$< $$($(1)_DESIGN_FILES) flow/lib/floorplan.tcl scripts/scan_swap.tcl \
+	    $$(KIT_FILES) $$($(1)_MACRO_LEFS) $$($(1)_MACRO_LIBS)
 
 $$($(1)_B)/2_floorplan.odb: $$($(1)_B)/stamps/2_floorplan
 	@echo "floorplan of $(1)"
@@ -87,7 +94,7 @@ $$($(1)_B)/2_floorplan.odb: $$($(1)_B)/stamps/2_floorplan
 	@scripts/check_log.sh $$($(1)_B)/logs/2_floorplan.log '$$(SDC_WARNING_PATTERN)'
 
 $$($(1)_B)/stamps/3_1_place_gp: $$($(1)_B)/2_floorplan.odb FORCE
-	@scripts/stamp.sh $$@ "" $$< $$($(1)_DESIGN_FILES) scripts/scan_stitch.tcl
+	@scripts/stamp.sh $$@ "" $$< $$($(1)_DESIGN_FILES) flow/lib/place_global.tcl scripts/scan_stitch.tcl
 
 $$($(1)_B)/3_1_place_gp.odb: $$($(1)_B)/stamps/3_1_place_gp
 	@echo "global placement and scan stitch of $(1)"
@@ -95,7 +102,7 @@ $$($(1)_B)/3_1_place_gp.odb: $$($(1)_B)/stamps/3_1_place_gp
 	@scripts/check_log.sh $$($(1)_B)/logs/3_1_place_gp.log '$$(SDC_WARNING_PATTERN)'
 
 $$($(1)_B)/stamps/3_place: $$($(1)_B)/3_1_place_gp.odb FORCE
-	@scripts/stamp.sh $$@ "" $$< $$($(1)_DESIGN_FILES)
+	@scripts/stamp.sh $$@ "" $$< $$($(1)_DESIGN_FILES) flow/lib/place_detail.tcl
 
 $$($(1)_B)/3_place.odb: $$($(1)_B)/stamps/3_place
 	@echo "repair and detailed placement of $(1)"
@@ -104,6 +111,60 @@ $$($(1)_B)/3_place.odb: $$($(1)_B)/stamps/3_place
 	@scripts/vt_share.sh $$($(1)_B)/3_place.v
 
 $$($(1)_B)/3_place.def $$($(1)_B)/3_place.v: $$($(1)_B)/3_place.odb
+
+$$($(1)_B)/stamps/4_cts: $$($(1)_B)/3_place.odb FORCE
+	@scripts/stamp.sh $$@ "" $$< $$($(1)_DESIGN_FILES) flow/lib/cts.tcl
+
+$$($(1)_B)/4_cts.odb: $$($(1)_B)/stamps/4_cts
+	@echo "clock tree and repair of $(1)"
+	$$(call design_env,$(1)) $$(call run_layout,flow/lib/cts.tcl,$$($(1)_B)/logs/4_cts.log)
+	@scripts/check_log.sh $$($(1)_B)/logs/4_cts.log '$$(SDC_WARNING_PATTERN)'
+	@cat $$($(1)_B)/reports/4_cts.rpt
+
+$$($(1)_B)/stamps/5_1_grt: $$($(1)_B)/4_cts.odb FORCE
+	@scripts/stamp.sh $$@ "" $$< $$($(1)_DESIGN_FILES) flow/lib/global_route.tcl
+
+$$($(1)_B)/5_1_grt.odb: $$($(1)_B)/stamps/5_1_grt
+	@echo "global route and repair of $(1)"
+	$$(call design_env,$(1)) $$(call run_layout,flow/lib/global_route.tcl,$$($(1)_B)/logs/5_1_grt.log)
+	@scripts/check_log.sh $$($(1)_B)/logs/5_1_grt.log '$$(SDC_WARNING_PATTERN)'
+	@cat $$($(1)_B)/reports/5_1_grt.rpt
+
+$$($(1)_B)/stamps/5_route: $$($(1)_B)/5_1_grt.odb FORCE
+	@scripts/stamp.sh $$@ "" $$< $$($(1)_DESIGN_FILES) flow/lib/detail_route.tcl
+
+$$($(1)_B)/5_route.odb: $$($(1)_B)/stamps/5_route
+	@echo "detailed route of $(1)"
+	$$(call design_env,$(1)) $$(call run_layout,flow/lib/detail_route.tcl,$$($(1)_B)/logs/5_route.log)
+	@scripts/check_log.sh $$($(1)_B)/logs/5_route.log '$$(SDC_WARNING_PATTERN)'
+	@cat $$($(1)_B)/reports/5_route.rpt
+
+$$($(1)_B)/5_route.def $$($(1)_B)/5_route.spef: $$($(1)_B)/5_route.odb
+
+# last repairs on the routed layout, fill, and the final database, DEF, netlist and parasitics
+$$($(1)_B)/stamps/6_final: $$($(1)_B)/5_route.odb FORCE
+	@scripts/stamp.sh $$@ "" $$< $$($(1)_DESIGN_FILES) flow/lib/final.tcl
+
+$$($(1)_B)/6_final.odb: $$($(1)_B)/stamps/6_final
+	@echo "eco and fill of $(1)"
+	$$(call design_env,$(1)) $$(call run_layout,flow/lib/final.tcl,$$($(1)_B)/logs/6_final.log)
+	@scripts/check_log.sh $$($(1)_B)/logs/6_final.log '$$(SDC_WARNING_PATTERN)'
+	@cat $$($(1)_B)/reports/6_final.rpt
+	@scripts/vt_share.sh $$($(1)_B)/final.v
+
+$$($(1)_B)/final.def $$($(1)_B)/final.v $$($(1)_B)/final.spef: $$($(1)_B)/6_final.odb
+
+# GDS: the kit's cell layouts merged into the DEF by the platform's layer map
+$$($(1)_B)/stamps/gds: $$($(1)_B)/final.def FORCE
+	@scripts/stamp.sh $$@ "$$(GDS_ALLOW_EMPTY)" $$< scripts/def2gds.py $$(KLAYOUT_TECH) $$(CELL_GDS)
+
+$$($(1)_B)/final.gds: $$($(1)_B)/stamps/gds
+	@echo "GDS of $(1)"
+	python3 scripts/def2gds.py --def $$($(1)_B)/final.def --lyt $$(KLAYOUT_TECH) \
+	    --lef $$(TECH_LEF) $$(CELL_LEFS) $$($(1)_MACRO_LEFS) --gds $$(CELL_GDS) --allow-empty '$$(GDS_ALLOW_EMPTY)' \
+	    --out $$@.new > $$($(1)_B)/logs/gds.log 2>&1 || { tail -5 $$($(1)_B)/logs/gds.log; exit 1; }
+	@mv -f $$@.new $$@
+	@tail -1 $$($(1)_B)/logs/gds.log
 
 # each mode read alone as sign-off reads it; a warning or an unconstrained endpoint fails
 $$($(1)_B)/stamps/sdc_check: $$($(1)_B)/3_1_place_gp.odb FORCE
@@ -120,16 +181,17 @@ $$($(1)_B)/sdc_check.log: $$($(1)_B)/stamps/sdc_check
 	@rm -f $$@.mode
 	@mv -f $$@.new $$@
 
-# abstract and timing views, one corner a session
-$$($(1)_B)/stamps/views: $$($(1)_B)/3_place.odb FORCE
-	@scripts/stamp.sh $$@ "" $$< $$(wildcard constraints/$(1)_*.sdc) flow/lib/views.tcl flow/lib/common.tcl
+# abstract, timing views, netlist, parasitics and constraints of the final layout, one corner a session
+$$($(1)_B)/stamps/views: $$($(1)_B)/6_final.odb FORCE
+	@scripts/stamp.sh $$@ "" $$< $$($(1)_B)/final.spef $$(wildcard constraints/$(1)_*.sdc) flow/lib/views.tcl \
+	    flow/lib/common.tcl
 
 $$($(1)_B)/views/$(1)_%.lib: $$($(1)_B)/stamps/views
-	@echo "$$* view of $(1)"
-	$$(call design_env,$(1)) VIEW_STAGE=3_place VIEW_CORNER=$$* \
+	@echo "$$* views of $(1)"
+	$$(call design_env,$(1)) VIEW_STAGE=6_final VIEW_SPEF=final.spef VIEW_CORNER=$$* \
 	$$(call run_layout,flow/lib/views.tcl,$$($(1)_B)/logs/views_$$*.log)
 
-$$($(1)_B)/views/$(1).lef: $$($(1)_B)/views/$(1)_slow.lib
+$$($(1)_B)/views/$(1).lef $$($(1)_B)/views/$(1).v $$($(1)_B)/views/$(1).sdc: $$($(1)_B)/views/$(1)_slow.lib
 
 $$($(1)_B)/stamps/image: $$($(1)_B)/3_place.def FORCE
 	@scripts/stamp.sh $$@ "$$($(1)_IMAGE_WIDTH)" $$< scripts/save_image.tcl
@@ -139,6 +201,19 @@ $$($(1)_B)/$(1)_placed.png: $$($(1)_B)/stamps/image
 	QT_QPA_PLATFORM=offscreen $$(OPENROAD) -no_init -no_splash -exit scripts/save_image.tcl > $$($(1)_B)/logs/image.log 2>&1
 
 doc/images/$(1)_placed.png: $$($(1)_B)/$(1)_placed.png
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+# the routed layout, signal wires shown
+$$($(1)_B)/stamps/routed_image: $$($(1)_B)/final.def FORCE
+	@scripts/stamp.sh $$@ "$$($(1)_IMAGE_WIDTH)" $$< scripts/save_image.tcl
+
+$$($(1)_B)/$(1).png: $$($(1)_B)/stamps/routed_image
+	IMAGE_DEF=$$($(1)_B)/final.def IMAGE_PNG=$$@ IMAGE_WIDTH=$$($(1)_IMAGE_WIDTH) MACRO_LEFS="$$($(1)_MACRO_LEFS)" \
+	QT_QPA_PLATFORM=offscreen $$(OPENROAD) -no_init -no_splash -exit scripts/save_image.tcl \
+	    > $$($(1)_B)/logs/routed_image.log 2>&1
+
+doc/images/$(1).png: $$($(1)_B)/$(1).png
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
@@ -169,3 +244,4 @@ test:
 .PHONY: model test versions
 versions:
 	@$(tool_versions)
+include ci.mk

@@ -1,0 +1,34 @@
+include = "signoff/agg_lane.limits.toml"
+design = "designs/agg_lane.json"
+
+[files]
+synth = "build/agg_lane/1_synth.v"
+def = "build/agg_lane/final.def"
+gds = "build/agg_lane/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/agg_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/agg_lane_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched by the layout flow"
+
+# the lane registers every port, so half a period is left for the spine's wire on each side
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+against = "mean"
