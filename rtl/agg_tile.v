@@ -1,5 +1,5 @@
 module agg_tile #(
-    parameter LANES = 8
+    parameter LANES = 7
 ) (
     input  wire         clk,
     input  wire         rst_n,
