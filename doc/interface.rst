@@ -152,7 +152,7 @@ Result format, 64 bits:
      - zero
    * - 57
      - incomplete: a pair of the query was lost or a memory response was
-       an error, so the counts may be inexact
+       an error, so a count may be below the exact one, never above it
    * - 56
      - valid, always 1 in a slot that TKEEP marks
    * - 55:32

@@ -229,9 +229,13 @@ only the stored bursts are replayed. A write response or read response
 other than OKAY sets ERROR.WRITE_ERROR or ERROR.READ_ERROR and the
 incomplete flag of the lane that owns the data (by ``bid`` or ``rid``). A
 read beat with an error response is dropped, and the replay goes on with
-the next beat. A burst whose write response was an error stays counted in
-its region and is read back in the replay, so whatever the memory returns
-for it is counted. Nothing is lost without a flag.
+the next beat. A write response other than OKAY leaves the memory's
+content unknown, so the spine marks the burst's region as lost. Its replay
+reads nothing: the spine answers the replay request with ``pair_end``
+once the region's other writes have been answered, and the region's pairs
+are missing from the counts. Stale records from an earlier query or from
+an earlier use of a level-2 region are therefore never counted, and a
+count is never above the exact one. Nothing is lost without a flag.
 
 Every distinct pair is counted once. A pair is either resident or
 spilled, never both. Once a lane overflows it inserts nothing more, so a
