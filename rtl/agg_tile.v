@@ -167,7 +167,7 @@ module agg_tile #(
     wire [COLUMNS-1:0]           chain_valid;
     wire [COLUMNS-1:0]           chain_last;
     wire [3*COLUMNS-1:0]         chain_lane;
-    wire [256*COLUMNS-1:0]       chain_data;
+    wire [228*COLUMNS-1:0]       chain_data;
     wire [COLUMNS-1:0]           chain_collision;
     wire [COLUMNS-1:0]           merge_valid;
     wire [32*COLUMNS-1:0]        merge_even;
@@ -319,6 +319,7 @@ module agg_tile #(
     // memory port
     wire [6:0] tracker_query;
     wire       tracker_pending;
+    wire       tracker_lost;
 
     agg_write_scheduler #(
         .LANES   (LANES),
@@ -338,7 +339,7 @@ module agg_tile #(
         .chain_valid       (chain_valid[0]),
         .chain_last        (chain_last[0]),
         .chain_lane        (chain_lane[2:0]),
-        .chain_data        (chain_data[255:0]),
+        .chain_data        (chain_data[227:0]),
         .m_axi_awvalid     (m_axi_awvalid),
         .m_axi_awready     (m_axi_awready),
         .m_axi_awid        (m_axi_awid),
@@ -353,6 +354,7 @@ module agg_tile #(
         .m_axi_bresp       (m_axi_bresp),
         .query_id          (tracker_query),
         .query_pending     (tracker_pending),
+        .query_lost        (tracker_lost),
         .error_lane        (write_error_lane),
         .write_error       (write_error),
         .spill_records     (spill_records),
@@ -372,6 +374,7 @@ module agg_tile #(
         .replay_ack         (replay_ack),
         .query_id           (tracker_query),
         .query_pending      (tracker_pending),
+        .query_lost         (tracker_lost),
         .m_axi_arvalid      (m_axi_arvalid),
         .m_axi_arready      (m_axi_arready),
         .m_axi_arid         (m_axi_arid),
@@ -430,7 +433,7 @@ module agg_tile #(
             wire                 east_valid   = (c == COLUMNS - 1) ? 1'b0 : chain_valid[c+(c<COLUMNS-1)];
             wire                 east_last    = (c == COLUMNS - 1) ? 1'b0 : chain_last[c+(c<COLUMNS-1)];
             wire [2:0]           east_lane    = (c == COLUMNS - 1) ? 3'd0 : chain_lane[3*(c+(c<COLUMNS-1)) +: 3];
-            wire [255:0]         east_data    = (c == COLUMNS - 1) ? 256'd0 : chain_data[256*(c+(c<COLUMNS-1)) +: 256];
+            wire [227:0]         east_data    = (c == COLUMNS - 1) ? 228'd0 : chain_data[228*(c+(c<COLUMNS-1)) +: 228];
 
             agg_column #(
                 .BUS_WIDTH   (BUS_WIDTH),
@@ -460,7 +463,7 @@ module agg_tile #(
                 .spill_valid        (chain_valid[c]),
                 .spill_last         (chain_last[c]),
                 .spill_lane         (chain_lane[3*c +: 3]),
-                .spill_data         (chain_data[256*c +: 256]),
+                .spill_data         (chain_data[228*c +: 228]),
                 .spill_collision    (chain_collision[c]),
                 .west_count_valid   (west_valid),
                 .west_sum_even      (west_even),

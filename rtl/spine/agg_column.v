@@ -18,17 +18,21 @@ module agg_column #(
     input  wire                 east_spill_valid,
     input  wire                 east_spill_last,
     input  wire [2:0]           east_spill_lane,
-    input  wire [255:0]         east_spill_data,
+    input  wire [227:0]         east_spill_data,
     input  wire                 top_spill_valid,
     input  wire                 top_spill_last,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [255:0]         top_spill_data,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  wire                 bottom_spill_valid,
     input  wire                 bottom_spill_last,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [255:0]         bottom_spill_data,
+    /* verilator lint_on UNUSEDSIGNAL */
     output reg                  spill_valid,
     output reg                  spill_last,
     output reg  [2:0]           spill_lane,
-    output reg  [255:0]         spill_data,
+    output reg  [227:0]         spill_data,
     output reg                  spill_collision,
 
     input  wire                 west_count_valid,
@@ -37,8 +41,10 @@ module agg_column #(
     input  wire                 top_count_valid,
     input  wire [32:0]          top_count_even,
     input  wire [32:0]          top_count_odd,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [32:0]          bottom_count_even,
     input  wire [32:0]          bottom_count_odd,
+    /* verilator lint_on UNUSEDSIGNAL */
     output reg                  count_valid,
     output reg  [31:0]          sum_even,
     output reg  [31:0]          sum_odd
@@ -68,8 +74,19 @@ module agg_column #(
 
     assign bus = {bus_high, bus_control, bus_low};
 
-    // spill chain stage
+    // spill chain stage; bits 63:57 of every record are zero and are not carried
     wire bottom_valid = (HAS_BOTTOM != 0) & bottom_spill_valid;
+
+    wire [227:0] top_records;
+    wire [227:0] bottom_records;
+
+    genvar i;
+    generate
+        for (i = 0; i < 4; i = i + 1) begin : g_record
+            assign top_records[57*i +: 57]    = top_spill_data[64*i +: 57];
+            assign bottom_records[57*i +: 57] = bottom_spill_data[64*i +: 57];
+        end
+    endgenerate
 
     localparam integer TOP_INDEX    = TOP_LANE;
     localparam integer BOTTOM_INDEX = BOTTOM_LANE;
@@ -91,18 +108,52 @@ module agg_column #(
     end
 
     always @(posedge clk) begin
-        spill_data <= ({256{east_spill_valid}} & east_spill_data) | ({256{top_spill_valid}} & top_spill_data) | ({256{bottom_valid}} & bottom_spill_data);
+        spill_data <= ({228{east_spill_valid}} & east_spill_data) | ({228{top_spill_valid}} & top_records) | ({228{bottom_valid}} & bottom_records);
     end
 
+    // lane counts are registered before the add, because the lane outputs
+    // arrive late and the three-input add fills the cycle. Every column
+    // takes the same extra cycle, so the drain alignment holds.
+    reg        lane_valid;
+    reg [31:0] top_even;
+    reg [31:0] top_odd;
+    wire [31:0] bottom_even;
+    wire [31:0] bottom_odd;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            lane_valid <= 1'b0;
+        else
+            lane_valid <= top_count_valid;
+    end
+
+    always @(posedge clk) begin
+        top_even <= top_count_even[31:0] & {32{top_count_even[32]}};
+        top_odd  <= top_count_odd[31:0] & {32{top_count_odd[32]}};
+    end
+
+    generate
+        if (HAS_BOTTOM != 0) begin : g_bottom
+            reg [31:0] even;
+            reg [31:0] odd;
+
+            always @(posedge clk) begin
+                even <= bottom_count_even[31:0] & {32{bottom_count_even[32]}};
+                odd  <= bottom_count_odd[31:0] & {32{bottom_count_odd[32]}};
+            end
+
+            assign bottom_even = even;
+            assign bottom_odd  = odd;
+        end else begin : g_empty
+            assign bottom_even = 32'd0;
+            assign bottom_odd  = 32'd0;
+        end
+    endgenerate
+
     // merge stage
-    wire        row_valid = (FIRST != 0) ? top_count_valid : west_count_valid;
+    wire        row_valid = (FIRST != 0) ? lane_valid : west_count_valid;
     wire [31:0] west_even = (FIRST != 0) ? 32'd0 : west_sum_even;
     wire [31:0] west_odd  = (FIRST != 0) ? 32'd0 : west_sum_odd;
-
-    wire [31:0] top_even    = top_count_even[32] ? top_count_even[31:0] : 32'd0;
-    wire [31:0] top_odd     = top_count_odd[32] ? top_count_odd[31:0] : 32'd0;
-    wire [31:0] bottom_even = ((HAS_BOTTOM != 0) & bottom_count_even[32]) ? bottom_count_even[31:0] : 32'd0;
-    wire [31:0] bottom_odd  = ((HAS_BOTTOM != 0) & bottom_count_odd[32]) ? bottom_count_odd[31:0] : 32'd0;
 
     always @(posedge clk) begin
         if (!rst_n)

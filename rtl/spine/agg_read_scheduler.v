@@ -15,6 +15,7 @@ module agg_read_scheduler #(
 
     output wire [6:0]           query_id,
     input  wire                 query_pending,
+    input  wire                 query_lost,
 
     output wire                 m_axi_arvalid,
     input  wire                 m_axi_arready,
@@ -65,6 +66,21 @@ module agg_read_scheduler #(
         request_bursts <= lane_replay_bursts;
     end
 
+    // a lost region's replay gets only its end marker, ahead of read data
+    reg  [LANES-1:0] skip;
+    reg  [2:0]       skip_lane;
+    wire             skip_valid = |skip;
+    wire             skip_taken = skip_valid & beat_ready;
+
+    integer s;
+    always @(*) begin
+        skip_lane = 3'd0;
+        for (s = LANES - 1; s >= 0; s = s - 1) begin
+            if (skip[s])
+                skip_lane = s[2:0];
+        end
+    end
+
     // read data port
     wire         read_valid;
     /* verilator lint_off UNUSEDSIGNAL */
@@ -79,13 +95,14 @@ module agg_read_scheduler #(
         .in_ready  (m_axi_rready),
         .in_data   ({m_axi_rlast, m_axi_rresp, m_axi_rid, m_axi_rdata}),
         .out_valid (read_valid),
-        .out_ready (beat_ready),
+        .out_ready (beat_ready & ~skip_valid),
         .out_data  (read_beat)
     );
 
     wire [2:0] read_lane  = read_beat[262:260];
     wire       read_last  = read_beat[266];
-    wire       read_taken = read_valid & beat_ready;
+    wire       read_fault = read_beat[265:264] != 2'd0;
+    wire       read_taken = read_valid & beat_ready & ~skip_valid;
 
     // per-lane replay state
     reg [2*LANES-1:0]  state;
@@ -133,11 +150,11 @@ module agg_read_scheduler #(
 
     wire ar_pop = m_axi_arvalid & m_axi_arready;
 
-    assign beat_valid = read_valid;
+    assign beat_valid = read_valid | skip_valid;
     assign beat_data  = read_beat[255:0];
-    assign beat_lane  = read_lane;
-    assign beat_error = read_beat[265:264] != 2'd0;
-    assign beat_end   = read_last & final_next[read_lane];
+    assign beat_lane  = skip_valid ? skip_lane : read_lane;
+    assign beat_error = skip_valid | read_fault;
+    assign beat_end   = skip_valid | (read_last & final_next[read_lane]);
 
     generate
         for (l = 0; l < LANES; l = l + 1) begin : g_lane
@@ -145,6 +162,8 @@ module agg_read_scheduler #(
             wire [1:0]  lane_state    = state[2*l +: 2];
             wire        accept        = (lane_state == IDLE) & request[l] & seen_low[l];
             wire        write_clear   = (lane_state == WAIT) & (check_lane == LANE) & ~query_pending;
+            wire        skip_start    = write_clear & query_lost;
+            wire        skip_done     = skip_taken & (skip_lane == LANE);
             wire        issue         = pick[l];
             wire        last_issue    = issue & (issued[16*l +: 16] + 16'd1 == total[16*l +: 16]);
             wire        burst_back    = read_taken & read_last & (read_lane == LANE);
@@ -155,16 +174,20 @@ module agg_read_scheduler #(
                     state[2*l +: 2] <= IDLE;
                     replay_ack[l]   <= 1'b0;
                     seen_low[l]     <= 1'b0;
+                    skip[l]         <= 1'b0;
                 end else begin
                     replay_ack[l] <= accept;
                     seen_low[l]   <= (seen_low[l] | ~request[l]) & ~accept;
+                    skip[l]       <= (skip[l] | skip_start) & ~skip_done;
                     if (accept)
                         state[2*l +: 2] <= WAIT;
+                    else if (skip_start)
+                        state[2*l +: 2] <= RETURN;
                     else if (write_clear)
                         state[2*l +: 2] <= READ;
                     else if (last_issue)
                         state[2*l +: 2] <= RETURN;
-                    else if (burst_back & final_next[l])
+                    else if ((burst_back & final_next[l]) | skip_done)
                         state[2*l +: 2] <= IDLE;
                 end
             end
@@ -233,15 +256,15 @@ module agg_read_scheduler #(
     );
 
     // error responses flag the lane that owns the data
-    wire read_fault = read_taken & beat_error;
+    wire read_failed = read_taken & read_fault;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             error_lane <= {LANES{1'b0}};
             read_error <= 1'b0;
         end else begin
-            error_lane <= {{(LANES-1){1'b0}}, read_fault} << read_lane;
-            read_error <= read_fault;
+            error_lane <= {{(LANES-1){1'b0}}, read_failed} << read_lane;
+            read_error <= read_failed;
         end
     end
 

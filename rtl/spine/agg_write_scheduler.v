@@ -18,7 +18,7 @@ module agg_write_scheduler #(
     input  wire              chain_valid,
     input  wire              chain_last,
     input  wire [2:0]        chain_lane,
-    input  wire [255:0]      chain_data,
+    input  wire [227:0]      chain_data,
 
     output wire              m_axi_awvalid,
     input  wire              m_axi_awready,
@@ -35,6 +35,7 @@ module agg_write_scheduler #(
 
     input  wire [6:0]        query_id,
     output wire              query_pending,
+    output wire              query_lost,
 
     output reg  [LANES-1:0]  error_lane,
     output reg               write_error,
@@ -42,7 +43,8 @@ module agg_write_scheduler #(
     output wire              idle
 );
 
-    localparam W_SPACE  = 8;
+    localparam integer W_TOTAL = COLUMNS + 8;
+    localparam [3:0]   W_SPACE = W_TOTAL[3:0];
     localparam integer COLUMN_TOTAL = COLUMNS;
     localparam [2:0]   COLUMN_COUNT = COLUMN_TOTAL[2:0];
     localparam AW_SPACE = 4;
@@ -180,12 +182,17 @@ module agg_write_scheduler #(
         .out_data  ({m_axi_awid, m_axi_awaddr})
     );
 
-    // W queue; every granted beat has a place reserved in it
+    // W queue; every granted beat has a place reserved in it. The credit of
+    // a grant's first beat is back 6 + column cycles after the grant is
+    // picked, so COLUMNS + 8 credits keep one beat a cycle going from every
+    // column. Records are stored without their zero bits 63:57.
+    wire [227:0] queue_data;
+
     agg_fifo #(
-        .WIDTH       (257),
+        .WIDTH       (229),
         .DEPTH       (W_SPACE - 1),
-        .PTR_WIDTH   (3),
-        .COUNT_WIDTH (3)
+        .PTR_WIDTH   (4),
+        .COUNT_WIDTH (4)
     ) u_w_queue (
         .clk       (clk),
         .rst_n     (port_rst_n),
@@ -193,8 +200,15 @@ module agg_write_scheduler #(
         .in_data   ({chain_last, chain_data}),
         .out_valid (m_axi_wvalid),
         .out_ready (m_axi_wready),
-        .out_data  ({m_axi_wlast, m_axi_wdata})
+        .out_data  ({m_axi_wlast, queue_data})
     );
+
+    genvar i;
+    generate
+        for (i = 0; i < 4; i = i + 1) begin : g_record
+            assign m_axi_wdata[64*i +: 64] = {7'd0, queue_data[57*i +: 57]};
+        end
+    endgenerate
 
     // outstanding writes
     reg       response_valid;
@@ -243,6 +257,35 @@ module agg_write_scheduler #(
             write_error <= response_error;
         end
     end
+
+    // lost regions. The memory content of a failed burst is unknown, so the
+    // replay of its region must read nothing. Burst 0 opens the next use of
+    // a region (a level-2 region of the next level-1 partition), which
+    // clears the mark; every write of the marked use was answered before
+    // its replay was taken.
+    reg [16*LANES-1:0] lost;
+
+    wire [16*LANES-1:0] lost_set   = {{(16*LANES-1){1'b0}}, response_error} << response_id[6:0];
+    wire [16*LANES-1:0] lost_clear = {{(16*LANES-1){1'b0}}, grant_any & (pick_burst == 15'd0)} << {pick_lane, pick_region};
+
+    always @(posedge clk) begin
+        if (!rst_n | query_start)
+            lost <= {16*LANES{1'b0}};
+        else
+            lost <= (lost & ~lost_clear) | lost_set;
+    end
+
+    wire [127:0] lost_all;
+
+    generate
+        if (LANES < 8) begin : g_pad
+            assign lost_all = {{(128-16*LANES){1'b0}}, lost};
+        end else begin : g_full
+            assign lost_all = lost;
+        end
+    endgenerate
+
+    assign query_lost = lost_all[query_id];
 
     // valid records sent
     reg       records_valid;
