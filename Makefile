@@ -24,6 +24,7 @@ cell_libs = $(foreach vt,$(THRESHOLDS), \
 
 SLOW_LIBS := $(strip $(call cell_libs,SS))
 FAST_LIBS := $(strip $(call cell_libs,FF))
+TYPICAL_LIBS := $(strip $(call cell_libs,TT))
 TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
 # the R library gives only the tap cell
 CELL_LEFS := $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
@@ -40,7 +41,7 @@ GDS_ALLOW_EMPTY := fake.*
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 SYNTH_DONT_USE := $(DONT_USE_CELLS) SDF*
 
-export PLATFORM_DIR TECH_LEF CELL_LEFS SLOW_LIBS FAST_LIBS DONT_USE_CELLS THREADS
+export PLATFORM_DIR TECH_LEF CELL_LEFS SLOW_LIBS FAST_LIBS TYPICAL_LIBS DONT_USE_CELLS THREADS
 export FLOW_ROOT := $(CURDIR)
 export FLOW_HOOKS := $(CURDIR)/$(PNR_HOOKS)
 
@@ -193,6 +194,17 @@ $$($(1)_B)/views/$(1)_%.lib: $$($(1)_B)/stamps/views
 
 $$($(1)_B)/views/$(1).lef $$($(1)_B)/views/$(1).v $$($(1)_B)/views/$(1).sdc: $$($(1)_B)/views/$(1)_slow.lib
 
+# clock arrival at the port registers against all registers
+$$($(1)_B)/reports/port_clocks.rpt: $$($(1)_B)/6_final.odb flow/lib/port_clocks.tcl
+	$$(call design_env,$(1)) CLOCK_STAGE=6_final CLOCK_SPEF=final.spef \
+	$$(call run_layout,flow/lib/port_clocks.tcl,$$($(1)_B)/logs/port_clocks.log)
+
+# static drop at a set activity, a quick look between sign-off runs
+$$($(1)_B)/reports/ir_drop.rpt: $$($(1)_B)/6_final.odb flow/lib/ir_drop.tcl flow/$(1)/setup.tcl
+	$$(call design_env,$(1)) IR_STAGE=6_final IR_SPEF=final.spef \
+	$$(call run_layout,flow/lib/ir_drop.tcl,$$($(1)_B)/logs/ir_drop.log)
+	@tail -2 $$@
+
 $$($(1)_B)/stamps/image: $$($(1)_B)/3_place.def FORCE
 	@scripts/stamp.sh $$@ "$$($(1)_IMAGE_WIDTH)" $$< scripts/save_image.tcl
 
@@ -204,14 +216,16 @@ doc/images/$(1)_placed.png: $$($(1)_B)/$(1)_placed.png
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-# the routed layout, signal wires shown
 $$($(1)_B)/stamps/routed_image: $$($(1)_B)/final.def FORCE
 	@scripts/stamp.sh $$@ "$$($(1)_IMAGE_WIDTH)" $$< scripts/save_image.tcl
 
+# the routed layout, drawn at twice the size and scaled down, so that the wires show and the file stays small
 $$($(1)_B)/$(1).png: $$($(1)_B)/stamps/routed_image
-	IMAGE_DEF=$$($(1)_B)/final.def IMAGE_PNG=$$@ IMAGE_WIDTH=$$($(1)_IMAGE_WIDTH) MACRO_LEFS="$$($(1)_MACRO_LEFS)" \
-	QT_QPA_PLATFORM=offscreen $$(OPENROAD) -no_init -no_splash -exit scripts/save_image.tcl \
-	    > $$($(1)_B)/logs/routed_image.log 2>&1
+	IMAGE_DEF=$$($(1)_B)/final.def IMAGE_PNG=$$@.large.png IMAGE_WIDTH=$$$$((2 * $$($(1)_IMAGE_WIDTH))) \
+	MACRO_LEFS="$$($(1)_MACRO_LEFS)" QT_QPA_PLATFORM=offscreen $$(OPENROAD) -no_init -no_splash -exit \
+	    scripts/save_image.tcl > $$($(1)_B)/logs/routed_image.log 2>&1
+	magick $$@.large.png -resize $$($(1)_IMAGE_WIDTH)x -colors 64 $$@
+	@rm -f $$@.large.png
 
 doc/images/$(1).png: $$($(1)_B)/$(1).png
 	@mkdir -p $$(@D)

@@ -32,3 +32,33 @@ steps depend on.
      - 36,653 at 7 lanes (36,826 at 8)
      - 
      - 7 lanes, about 217,000 cells as placed
+
+Layout runs
+-----------
+
+Slacks are sign-off's, worst over modes and corners. DRC counts the markers
+that sign-off judges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Date
+     - Record
+     - Design
+     - Stage reached
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - 2026-12-23
+     - ``2026-12-23-lane-signoff.rst``
+     - ``agg_lane``
+     - GDS, views, sign-off
+     - +354.2 ps
+     - 0
+     - +9.5 ps
+     - 0
+     - 0
+     - 10,277 die, 3,812 cells, 1,966 macros

@@ -11,18 +11,27 @@ $(eval $(call layout_rules,agg_lane))
 
 LANE := $(BUILD)/agg_lane
 
-.PHONY: lane synth-lane floorplan-lane place-gp-lane place-lane sdc-lane views-lane image-lane eq-lane ci-lane-place
+.PHONY: lane synth-lane floorplan-lane place-gp-lane place-lane cts-lane grt-lane route-lane final-lane gds-lane \
+    sdc-lane views-lane image-lane clocks-lane ir-lane eq-lane ci-lane-place
 
-lane: place-lane views-lane image-lane
+lane: gds-lane views-lane image-lane
 
 synth-lane: $(LANE)/1_synth.v
 floorplan-lane: $(LANE)/2_floorplan.odb
 place-gp-lane: $(LANE)/3_1_place_gp.odb
 place-lane: $(LANE)/3_place.odb
+cts-lane: $(LANE)/4_cts.odb
+grt-lane: $(LANE)/5_1_grt.odb
+route-lane: $(LANE)/5_route.odb
+final-lane: $(LANE)/6_final.odb
+gds-lane: $(LANE)/final.gds
 sdc-lane: $(LANE)/sdc_check.log
 views-lane: $(LANE)/views/agg_lane_slow.lib $(LANE)/views/agg_lane_fast.lib $(LANE)/views/agg_lane.lef
 
-image-lane: doc/images/agg_lane_placed.png
+image-lane: doc/images/agg_lane_placed.png doc/images/agg_lane.png
+
+clocks-lane: $(LANE)/reports/port_clocks.rpt
+ir-lane: $(LANE)/reports/ir_drop.rpt
 
 eq-lane: $(LANE)/eq/passed
 

@@ -98,6 +98,17 @@ proc report_stage {stage} {
     puts $text
 }
 
+# the worst setup paths at the slow corner and hold paths at the fast one
+proc write_paths {file} {
+    with_output_to_variable paths {
+        report_checks -path_delay max -group_path_count 10 -corner slow -fields {fanout slew cap} -digits 1
+        report_checks -path_delay min -group_path_count 10 -corner fast -fields {fanout slew cap} -digits 1
+    }
+    set channel [open $file w]
+    puts $channel $paths
+    close $channel
+}
+
 if {[file exists $::env(DESIGN_DIR)/setup.tcl]} {
     source $::env(DESIGN_DIR)/setup.tcl
 }

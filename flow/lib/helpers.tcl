@@ -36,6 +36,26 @@ proc netlist_cell_area {} {
     return $area
 }
 
+# cell area once scripts/scan_swap.tcl has put each DFFHQNxN in place by its SDFHxN twin
+proc scan_swapped_cell_area {} {
+    set area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            continue
+        }
+        set name [$master getName]
+        if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $name -> drive flavour]} {
+            set twin [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+            if {$twin ne "NULL"} {
+                set master $twin
+            }
+        }
+        set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+    return $area
+}
+
 # a soft blockage keeps the global placer out and lets repair put buffers in
 proc add_soft_blockage {x1 y1 x2 y2} {
     set block [ord::get_db_block]
@@ -138,4 +158,205 @@ proc unconstrained_endpoints {} {
         return $count
     }
     return 0
+}
+
+# nets of the ports that clocks are defined on
+proc clock_source_nets {} {
+    set nets {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            set port [[ord::get_db_block] findBTerm [get_full_name $source]]
+            if {$port ne "NULL" && [$port getNet] ne "NULL"} {
+                lappend nets [$port getNet]
+            }
+        }
+    }
+    return [lsort -unique $nets]
+}
+
+# the macro pins on a clock source net are taken off it; returns {instance pin net} for each
+proc detach_macro_clock_pins {} {
+    set detached {}
+    foreach net [clock_source_nets] {
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                lappend detached [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName]]
+                $iterm disconnect
+            }
+        }
+    }
+    return $detached
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc is_register_clock {iterm} {
+    set master [[$iterm getInst] getMaster]
+    expr {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [regexp {^(DFF|SDF)} [$master getName]]}
+}
+
+# nets of a built tree below a net, through buffers and inverters, that drive register clock pins in phase with it
+proc register_clock_leaves {net} {
+    set leaves {}
+    set pending [list [list $net 0]]
+    set seen {}
+    while {[llength $pending]} {
+        set pending [lassign $pending entry]
+        lassign $entry current inverted
+        if {[dict exists $seen [$current getName]]} {
+            continue
+        }
+        dict set seen [$current getName] 1
+        set drives_registers 0
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {[is_register_clock $iterm]} {
+                set drives_registers 1
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+                set next [expr {[regexp {INV} $master] ? !$inverted : $inverted}]
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [list [$output getNet] $next]
+                    }
+                }
+            }
+        }
+        if {$drives_registers && !$inverted} {
+            lappend leaves $current
+        }
+    }
+    return $leaves
+}
+
+# Each macro's detached pins get a buffer of their own beside them, fed from the net that feeds the nearest register
+# leaf buffer (levels 1) or a net further up, so that the macro is clocked with that leaf's registers or earlier.
+# Hung on the leaf net itself, the pins' 25 fF apiece slowed the leaf by 100 ps.
+proc attach_macro_clock_pins {detached buffer_cell {levels 1}} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $buffer_cell]
+    set macros {}
+    foreach entry $detached {
+        lassign $entry inst_name pin_name net_name
+        dict lappend macros $inst_name [list $pin_name $net_name]
+    }
+    set index 0
+    dict for {inst_name pins} $macros {
+        set inst [$block findInst $inst_name]
+        lassign [lindex $pins 0] pin_name net_name
+        lassign [lrange [[$inst findITerm $pin_name] getAvgXY] 1 2] x y
+        set best NULL
+        foreach leaf [register_clock_leaves [$block findNet $net_name]] {
+            set driver [driver_of $leaf]
+            if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                continue
+            }
+            lassign [lrange [$driver getAvgXY] 1 2] leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$best eq "NULL" || $distance < $best_distance} {
+                set best $driver
+                set best_distance $distance
+            }
+        }
+        if {$best eq "NULL"} {
+            puts "error: no register leaf of the $net_name tree for $inst_name"
+            exit 1
+        }
+        # up the tree from the leaf buffer by the given number of levels
+        set feed [[[$best getInst] findITerm A] getNet]
+        for {set level 1} {$level < $levels} {incr level} {
+            set driver [driver_of $feed]
+            if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                break
+            }
+            set feed [[[$driver getInst] findITerm A] getNet]
+        }
+
+        set buffer [odb::dbInst_create $block $master clkbuf_macro_$index]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $block clknet_macro_$index]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $net
+        foreach pin $pins {
+            [$inst findITerm [lindex $pin 0]] connect $net
+        }
+        puts [format "clock: %s on %s, fed from %s beside %s, %.1f um away" $inst_name [$buffer getName] \
+            [$feed getName] [[$best getInst] getName] [ord::dbu_to_microns $best_distance]]
+        incr index
+    }
+}
+
+# latency and skew of the tree, as the timer sees it at each corner
+proc report_clock_tree {file} {
+    with_output_to_variable text {
+        report_clock_skew -setup -digits 1
+        report_clock_skew -hold -digits 1
+        report_clock_min_period
+    }
+    set channel [open $file w]
+    puts $channel $text
+    close $channel
+    puts $text
+}
+
+# {net {pin ...}} of every signal net, to find the nets that an ECO touched
+proc net_connections {} {
+    set connections {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]]
+        }
+        dict set connections [$net getName] [lsort $pins]
+    }
+    return $connections
+}
+
+# nets whose pins, or the cells on them, changed or moved since net_connections
+proc changed_nets {old} {
+    set changed {}
+    set now [net_connections]
+    set block [ord::get_db_block]
+    dict for {name pins} $now {
+        if {![dict exists $old $name] || [dict get $old $name] ne $pins} {
+            lappend changed [$block findNet $name]
+        }
+    }
+    return $changed
+}
+
+# signal nets named in a router's violation report
+proc marker_nets {report} {
+    set nets {}
+    if {![file exists $report]} {
+        return $nets
+    }
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+        set net [[ord::get_db_block] findNet [string map {\\ {}} $name]]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            lappend nets $net
+        }
+    }
+    return [lsort -unique $nets]
 }

@@ -26,12 +26,7 @@ global_connect
 fail_if [check_supplies] "unconnected supply pins"
 estimate_parasitics -placement
 report_stage 3_place
-with_output_to_variable paths {
-    report_checks -path_delay max -group_path_count 10 -corner slow -fields {fanout slew cap} -digits 1
-}
-set channel [open $reports/3_place_paths.rpt w]
-puts $channel $paths
-close $channel
+write_paths $reports/3_place_paths.rpt
 with_output_to_variable usage {
     report_cell_usage -verbose
 }
