@@ -52,7 +52,7 @@ covered by the floorplan check and by the run records in ``runs/``.
      - high
      - Four-phase request and acknowledge. The core takes a request only
        while idle, and captures the configuration when it takes it.
-     - ``rst_core`` and ``rst_fabric``: each reset alone after a START,
+     - ``core_reset`` and ``fabric_reset``: each reset alone after a START,
        while idle and in mid-query. No query starts by itself and the
        next START works.
    * - DR-4
@@ -62,7 +62,7 @@ covered by the floorplan check and by the run records in ``runs/``.
      - high
      - ``hresetn`` drives the register block's synchronous resets
        directly. ``ahb_hreadyout`` stays high in reset.
-     - ``rst_fabric`` and ``rst_core``: AHB write and read-back in the
+     - ``fabric_reset`` and ``core_reset``: AHB write and read-back in the
        first cycle after each reset ends.
    * - DR-5
      - Status bits and counters crossed to ``hclk`` bit by bit. A read
@@ -71,7 +71,7 @@ covered by the floorplan check and by the run records in ``runs/``.
      - high
      - STATUS and the counters are read from a core-side snapshot that a
        four-phase handshake refreshes, all bits from one ``clk`` cycle.
-     - ``regs``: reads across counter carries and DONE and INCOMPLETE
+     - ``registers``: reads across counter carries and DONE and INCOMPLETE
        changes at random ``hclk`` phases.
    * - DR-6
      - Moving the result pins from the east edge to the east third of the
@@ -152,7 +152,7 @@ covered by the floorplan check and by the run records in ``runs/``.
      - high
      - The core acknowledges such a request without starting a query and
        sets START_DISCARDED.
-     - ``rst_core`` and ``rst_min``: ``rst_n`` with a START pending, in
+     - ``core_reset`` and ``reset_min``: ``rst_n`` with a START pending, in
        each cycle of the handshake.
    * - DR-14
      - The configuration could change between the START write and its
@@ -162,8 +162,8 @@ covered by the floorplan check and by the run records in ``runs/``.
      - Holding registers are loaded by the START write, change only
        while request and acknowledge are low, and are not reset by
        ``hresetn``.
-     - ``regs``: configuration writes right after START. ``rst_fabric``
-       and ``rst_min``: ``hresetn`` in each cycle of the start handshake.
+     - ``registers``: configuration writes right after START. ``fabric_reset``
+       and ``reset_min``: ``hresetn`` in each cycle of the start handshake.
    * - DR-15
      - The set and counter SRAMs kept their contents through a core
        reset. With the tags reset, old rows matched the new generation
@@ -171,7 +171,7 @@ covered by the floorplan check and by the run records in ``runs/``.
      - high
      - After every ``rst_n`` the core writes every set and counter row
        empty before it raises READY.
-     - ``rst_core``: ``rst_n`` in mid-query, then a query with the same
+     - ``core_reset``: ``rst_n`` in mid-query, then a query with the same
        and new pairs. Counts are exact.
    * - DR-16
      - A STATUS read soon after a START write could show the previous
@@ -179,5 +179,26 @@ covered by the floorplan check and by the run records in ``runs/``.
      - medium
      - A START write shows BUSY = 1 and DONE = 0 until a snapshot
        requested after that START's acknowledge arrives.
-     - ``regs``: STATUS read in the first transfer after START, at random
+     - ``registers``: STATUS read in the first transfer after START, at random
        ``hclk`` phases.
+   * - DR-17
+     - The message model of the spill protocol: a write answered with an
+       error left the memory's content unknown, and the region's replay
+       still read it back, so stale valid records of an earlier query or
+       of an earlier use of a level-2 region were counted above the exact
+       value.
+     - high
+     - A region with a failed write is marked lost, and its replay reads
+       nothing. Counts stay at or below the exact ones, with the
+       incomplete flag and WRITE_ERROR set.
+     - ``axi_errors``, and the message model's variant without the fix,
+       which fails (:doc:`model`).
+   * - DR-18
+     - The bench's ``spill1`` run: with every lane overflowed on distinct
+       pairs, the tile spilled 1.5 to 2.0 records per cycle. The write
+       queue did not cover the grant round trip, and a lane copied its
+       next burst only after the previous one had left.
+     - high
+     - The write queue holds the round trip plus one burst. The lane
+       copies its next burst into the slots already sent.
+     - ``spill1``: the spill rate against the bound.
