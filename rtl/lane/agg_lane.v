@@ -160,6 +160,7 @@ module agg_lane (
   wire [3:0]  region_select;
   wire [15:0] region_bursts;
   wire        pipe_empty;
+  wire        decided;
   wire        overflowed;
   wire        spill_idle;
 
@@ -173,6 +174,7 @@ module agg_lane (
     .replay_ack    (ack_in),
     .queue_empty   (queue_empty & ~|mask_in),
     .pipe_empty    (pipe_empty),
+    .decided       (decided),
     .overflowed    (overflowed),
     .spill_idle    (spill_idle),
     .region_bursts (region_bursts),
@@ -234,6 +236,7 @@ module agg_lane (
     .record_partition  (record_partition),
     .record_pair       (record_pair),
     .pipe_empty        (pipe_empty),
+    .decided           (decided),
     .overflowed        (overflowed),
     .resident_overflow (resident_overflow),
     .pair_lost         (pair_lost)

@@ -31,6 +31,7 @@ module agg_lane_probe (
   output wire [55:0]  record_pair,
 
   output wire         pipe_empty,
+  output wire         decided,
   output reg          overflowed,
   output wire         resident_overflow,
   output wire         pair_lost
@@ -415,6 +416,7 @@ module agg_lane_probe (
   assign record_pair = w_pair;
 
   assign pipe_empty = ~(a_valid | r_valid | c_valid | w_valid | k_valid);
+  assign decided = ~(a_valid | r_valid | c_valid);
   assign resident_overflow = w_resident_overflow;
   assign pair_lost = w_lost;
 

@@ -9,6 +9,7 @@ module agg_lane_replay (
   input  wire        replay_ack,
   input  wire        queue_empty,
   input  wire        pipe_empty,
+  input  wire        decided,
   input  wire        overflowed,
   input  wire        spill_idle,
   input  wire [15:0] region_bursts,
@@ -42,7 +43,6 @@ module agg_lane_replay (
   localparam [3:0] FLUSH_WAIT = 4'd4;
   localparam [3:0] CHECK      = 4'd5;
   localparam [3:0] ADVANCE    = 4'd6;
-  localparam [3:0] PREPARE    = 4'd7;
   localparam [3:0] REQUEST    = 4'd8;
   localparam [3:0] INPUT      = 4'd9;
   localparam [3:0] FINISH     = 4'd10;
@@ -63,7 +63,10 @@ module agg_lane_replay (
   wire gated_clk;
 
   assign waiting = (state == IDLE) | (state == STREAM) | (state == INPUT) | (state == REQUEST);
-  assign input_done = end_seen & queue_empty & pipe_empty;
+  // the input ends once the last pair has passed stage C, so the overflow
+  // flag is final. its set and count writes finish two cycles later, before
+  // a new phase can start or done can rise, which both wait for pipe_empty.
+  assign input_done = end_seen & queue_empty & decided;
 
   assign gate_enable = reset | query_start | ~waiting | pair_end | end_seen | replay_ack
                      | phase_start | flush_request | clear_level2;
@@ -175,12 +178,25 @@ module agg_lane_replay (
         end
 
         CHECK: begin
-          if (region_bursts != 16'd0) begin
+          if (region_bursts == 16'd0) begin
+            state <= ADVANCE;
+          end else if (pipe_empty) begin
             replay_region <= region_select;
             replay_bursts <= region_bursts;
-            state <= PREPARE;
-          end else begin
-            state <= ADVANCE;
+            level <= scan_second ? 2'd2 : 2'd1;
+            phase_start <= 1'b1;
+            generation <= (generation == 8'd255) ? 8'd1 : generation + 8'd1;
+            if (generation == 8'd255) begin
+              clear_active <= 1'b1;
+              clear_row <= 7'd0;
+              clear_set <= 1'b1;
+              clear_count <= 1'b0;
+              return_state <= REQUEST;
+              state <= CLEAR;
+            end else begin
+              replay_req <= 1'b1;
+              state <= REQUEST;
+            end
           end
         end
 
@@ -199,23 +215,6 @@ module agg_lane_replay (
               first_index <= first_index + 3'd1;
               state <= CHECK;
             end
-          end
-        end
-
-        PREPARE: begin
-          level <= scan_second ? 2'd2 : 2'd1;
-          phase_start <= 1'b1;
-          generation <= (generation == 8'd255) ? 8'd1 : generation + 8'd1;
-          if (generation == 8'd255) begin
-            clear_active <= 1'b1;
-            clear_row <= 7'd0;
-            clear_set <= 1'b1;
-            clear_count <= 1'b0;
-            return_state <= REQUEST;
-            state <= CLEAR;
-          end else begin
-            replay_req <= 1'b1;
-            state <= REQUEST;
           end
         end
 
@@ -243,7 +242,7 @@ module agg_lane_replay (
         end
 
         FINISH: begin
-          if (spill_idle) begin
+          if (spill_idle && pipe_empty) begin
             done <= 1'b1;
             state <= IDLE;
           end

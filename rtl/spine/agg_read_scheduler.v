@@ -41,8 +41,6 @@ module agg_read_scheduler #(
 );
 
     localparam AR_SPACE = 4;
-    localparam integer LAST_INDEX = LANES - 1;
-    localparam [2:0] LAST_LANE = LAST_INDEX[2:0];
 
     localparam [1:0] IDLE    = 2'd0;
     localparam [1:0] WAIT    = 2'd1;
@@ -116,12 +114,15 @@ module agg_read_scheduler #(
     reg [2:0]          ar_credit;
 
     wire [LANES-1:0] reading;
+    wire [LANES-1:0] waiting;
+    wire [LANES-1:0] accepting;
     wire [LANES-1:0] pick;
 
     genvar l;
     generate
         for (l = 0; l < LANES; l = l + 1) begin : g_reading
             assign reading[l] = state[2*l +: 2] == READ;
+            assign waiting[l] = state[2*l +: 2] == WAIT;
         end
     endgenerate
 
@@ -145,7 +146,28 @@ module agg_read_scheduler #(
         end
     end
 
-    // one lane a cycle is checked for outstanding writes to its region
+    // one lane a cycle is checked for outstanding writes to its region,
+    // taken in turn from the lanes that wait and the one being accepted
+    wire [LANES-1:0] check_pick;
+
+    agg_round_robin #(.N(LANES)) u_check (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .request (waiting | accepting),
+        .accept  (1'b1),
+        .grant   (check_pick)
+    );
+
+    reg [2:0] check_next;
+    integer c;
+    always @(*) begin
+        check_next = check_lane;
+        for (c = 0; c < LANES; c = c + 1) begin
+            if (check_pick[c])
+                check_next = c[2:0];
+        end
+    end
+
     assign query_id = {check_lane, region[4*check_lane +: 4]};
 
     wire ar_pop = m_axi_arvalid & m_axi_arready;
@@ -168,6 +190,8 @@ module agg_read_scheduler #(
             wire        last_issue    = issue & (issued[16*l +: 16] + 16'd1 == total[16*l +: 16]);
             wire        burst_back    = read_taken & read_last & (read_lane == LANE);
             wire [15:0] returned_next = returned[16*l +: 16] + 16'd1;
+
+            assign accepting[l] = accept;
 
             always @(posedge clk) begin
                 if (!rst_n) begin
@@ -216,7 +240,7 @@ module agg_read_scheduler #(
             check_lane <= 3'd0;
             ar_credit  <= AR_SPACE;
         end else begin
-            check_lane <= (check_lane == LAST_LANE) ? 3'd0 : check_lane + 3'd1;
+            check_lane <= check_next;
             ar_credit  <= ar_credit - {2'd0, issue_any} + {2'd0, ar_pop};
         end
     end
