@@ -3,7 +3,7 @@
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
-CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_FUNCTION_CHECKS ?= lock,design,bench,goals
 
 .PHONY: ci ci-function ci-layout ci-early
 

@@ -31,3 +31,12 @@ input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
+
+# the specification's bounds on spilling and replaying with every lane overflowed (DR-2), from the bench's spill1 run
+[[goal]]
+figure = "bench_spill_records_per_cycle"
+min = 3.6
+
+[[goal]]
+figure = "bench_replay_records_per_cycle"
+min = 3.6
