@@ -258,4 +258,5 @@ test:
 .PHONY: model test versions
 versions:
 	@$(tool_versions)
+include targets.mk
 include ci.mk

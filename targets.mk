@@ -1,0 +1,89 @@
+TARGETS = $(BUILD)/targets
+STA ?= sta
+VERILATOR ?= verilator
+
+.PHONY: flat-timing check-latency check-latency-bad check-targets check-targets-bad
+
+# flat timing, one corner and mode a session
+# until the tile is routed, its latest stage stands in with estimated wires, and the report says so
+FLAT = $(TARGETS)/flat
+FLAT_MODES = func shift
+FLAT_CORNERS = slow fast
+flat_tile_final = $(and $(wildcard $(TILE)/final.v),$(wildcard $(TILE)/final.spef))
+# the stage written last, since a rerun of the tile's flow leaves older later stages behind
+flat_tile_stages = $(wildcard $(foreach stage,3_place 4_cts 5_1_grt 5_route,$(TILE)/$(stage).odb))
+flat_tile_stage = $(if $(flat_tile_stages),$(firstword $(shell ls -t $(flat_tile_stages))))
+flat_tile_source = $(if $(flat_tile_final),extracted from the routed tile,estimated from $(notdir $(flat_tile_stage)))
+
+flat-timing:
+	@mkdir -p $(FLAT)
+	@rm -f $(FLAT)/*.txt $(FLAT)/*.log $(TARGETS)/flat_timing.txt
+	@test -f $(LANE)/final.v -a -f $(LANE)/final.spef || { echo "error: the lane has no final netlist and parasitics"; exit 1; }
+	$(if $(flat_tile_final),,$(if $(flat_tile_stage),,@echo "error: no layout of the tile in $(TILE)"; exit 1))
+	@# either flow may rewrite its results meanwhile, so the sessions read copies
+	cp $(LANE)/final.v $(FLAT)/agg_lane.v && cp $(LANE)/final.spef $(FLAT)/agg_lane.spef
+	$(if $(flat_tile_final),cp $(TILE)/final.v $(FLAT)/agg_tile.v && cp $(TILE)/final.spef $(FLAT)/agg_tile.spef,\
+	    ESTIMATE_STAGE=$(flat_tile_stage) ESTIMATE_NETLIST=$(FLAT)/agg_tile.v ESTIMATE_SPEF=$(FLAT)/agg_tile.spef \
+	    ESTIMATE_MACRO_LIBS="$(agg_tile_MACRO_LIBS)" $(call run_layout,scripts/estimate_tile.tcl,$(FLAT)/estimate.log))
+	@echo "flat timing of agg_tile: tile $(flat_tile_source), $(words $(FLAT_MODES)) modes, $(words $(FLAT_CORNERS)) corners"
+	@# the timer sources its script a line at a time, so the sessions run a copy that an edit can't reach
+	@cp scripts/flat_timing.tcl $(FLAT)/flat_timing.tcl
+	@sessions=""; \
+	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORT=$(FLAT)/$${mode}_$$corner.txt \
+	    FLAT_TILE_NETLIST=$(FLAT)/agg_tile.v FLAT_TILE_SPEF=$(FLAT)/agg_tile.spef FLAT_TILE_SOURCE="$(flat_tile_source)" \
+	    FLAT_LANE_NETLIST=$(FLAT)/agg_lane.v FLAT_LANE_SPEF=$(FLAT)/agg_lane.spef FLAT_MACRO_LIBS="$(REGFILE_LIB)" \
+	    $(STA) -no_init -no_splash -threads 1 -exit $(FLAT)/flat_timing.tcl > $(FLAT)/$${mode}_$$corner.log 2>&1 & \
+	    sessions="$$sessions $$!"; \
+	done; done; \
+	for session in $$sessions; do wait $$session || true; done
+	python3 scripts/flat_summary.py $(FLAT) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) > $(TARGETS)/flat_timing.txt.new; \
+	    status=$$?; mv -f $(TARGETS)/flat_timing.txt.new $(TARGETS)/flat_timing.txt; \
+	    sed '/^==== /,$$d' $(TARGETS)/flat_timing.txt; exit $$status
+
+# lane latency: a lane-level testbench that looks inside the lane at its counter writes
+LATENCY = $(TARGETS)/latency
+# the lane's RTL is named here too, because make reads a rule's inputs where this file is included
+LATENCY_SOURCES := $(sort $(wildcard rtl/lane/*.v)) rtl/common/agg_sram_128x64.v rtl/common/agg_clock_gate.v \
+    models/ICGx1_ASAP7_75t_L.v models/fakeregfile_128x64.v tests/latency/lane_latency_tb.sv
+
+$(LATENCY)/obj/lane_latency: $(LATENCY_SOURCES)
+	@mkdir -p $(LATENCY)
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY --top-module lane_latency_tb \
+	    -Mdir $(LATENCY)/obj -o lane_latency -j $(THREADS) $^ > $(LATENCY)/build.log 2>&1 \
+	    || { tail -20 $(LATENCY)/build.log; exit 1; }
+
+check-latency: $(LATENCY)/obj/lane_latency
+	$< > $(LATENCY)/run.log 2>&1 || { grep -E "^FAIL|check failed" $(LATENCY)/run.log | head -20; exit 1; }
+	@sed -n '/^scenario/,/^lane latency check/p' $(LATENCY)/run.log
+
+# the same run with a limit of 7 cycles must fail on latency
+check-latency-bad: $(LATENCY)/obj/lane_latency tests/cases/lane_latency_limit7.args
+	@if $< $$(cat tests/cases/lane_latency_limit7.args) > $(LATENCY)/bad.log 2>&1; then \
+	    echo "error: the latency check passed with a limit of 7 cycles"; exit 1; fi
+	@grep -qE "^FAIL .*limit 7$$" $(LATENCY)/bad.log || { echo "error: the run failed, but not on latency"; exit 1; }
+	@grep -E "^FAIL" $(LATENCY)/bad.log | head -3
+	@grep -E "pairs measured|check failed" $(LATENCY)/bad.log
+
+# target figures from the built results; the lane's floorplan is read from a DEF written from its database
+CHECK_TARGETS = python3 scripts/check_targets.py --build $(BUILD) --lane-floorplan-def $(TARGETS)/agg_lane_2_floorplan.def \
+    --lef $(TECH_LEF) $(CELL_LEFS) $(REGFILE_LEF)
+
+check-targets:
+	@mkdir -p $(TARGETS)
+	@if [ ! -f $(LANE)/2_floorplan.odb ]; then rm -f $(TARGETS)/agg_lane_2_floorplan.def; \
+	elif [ ! -f $(TARGETS)/agg_lane_2_floorplan.def ] || [ $(LANE)/2_floorplan.odb -nt $(TARGETS)/agg_lane_2_floorplan.def ]; then \
+	    DEF_FROM=$(LANE)/2_floorplan.odb DEF_TO=$(TARGETS)/agg_lane_2_floorplan.def \
+	    $(call run_layout,flow/agg_tile/write_def.tcl,$(TARGETS)/lane_floorplan_def.log) \
+	    || { tail -5 $(TARGETS)/lane_floorplan_def.log; exit 1; }; fi
+	$(CHECK_TARGETS) | tee $(TARGETS)/check_targets.txt
+
+# the IR check of both levels passes on their sign-off reports and fails once the lane's drop is set over the rail's 3%
+check-targets-bad:
+	@mkdir -p $(TARGETS)
+	$(CHECK_TARGETS) --only ir > $(TARGETS)/check_targets_good.txt \
+	    || { cat $(TARGETS)/check_targets_good.txt; echo "error: the IR check failed on the levels' own reports"; exit 1; }
+	sed -E -f tests/cases/lane_ir_over_rail.sed $(BUILD)/signoff/agg_lane/report.json > $(TARGETS)/lane_ir_over_rail.json
+	@if $(CHECK_TARGETS) --only ir --lane-signoff $(TARGETS)/lane_ir_over_rail.json \
+	    > $(TARGETS)/check_targets_bad.txt; then echo "error: the IR check passed a drop over the rail's share"; exit 1; fi
+	@grep -E "^static IR drop, both levels +agg_tile +[0-9.]+% .*FAIL" $(TARGETS)/check_targets_bad.txt
