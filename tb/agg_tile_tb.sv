@@ -815,6 +815,56 @@ module agg_tile_tb;
     if (ref_model::model_window_full != '0) report_error("bench: the groups query filled a window in the model");
     results.ready_percent = 100;
 
+    // every lane fills four windows, one starting in each bank, and then
+    // sees every pair again
+    ref_model::fresh_clear();
+    ref_model::build_begin();
+    begin
+      pair_t filled [$];
+      for (int l = 0; l < LANES; l++)
+        for (int bank = 0; bank < 4; bank++)
+          for (int i = 0; i < 4; i++) begin
+            pair_t q = ref_model::aim(group_of(base, 64 + 4 * bank + i), l, 128 * bank + 8 + bank);
+            ref_model::slot_taken[l][128 * bank + 8 + bank + i] = 1;
+            filled.push_back(q);
+            ref_model::build_pair(q);
+          end
+      ref_model::build_flush();
+      for (int i = 0; i < 8; i++) ref_model::build_pair(ref_model::fresh_pair(group_of(base, 200), i % LANES));
+      foreach (filled[i]) ref_model::build_pair(filled[(i * 5) % filled.size()]);
+    end
+    ref_model::build_end();
+    run_query("groups: full windows in every lane", 0, base, 4, 0, 1);
+    if (ref_model::model_overflow != '0) report_error("bench: the full windows overflowed in the model");
+
+    // pairs whose lane changes when one bit of h[31:16] flips, each sent
+    // once in every slot of a beat, so one hasher's wrong bit counts a
+    // pair in two lanes
+    ref_model::fresh_clear();
+    ref_model::build_begin();
+    begin
+      pair_t crossing [$];
+      for (int bit_index = 0; bit_index < 16; bit_index++)
+        for (int value_bit = 0; value_bit < 2; value_bit++) begin
+          int found = -1;
+          for (int l = 1; l < LANES && found < 0; l++) begin
+            int boundary = (l * 65536 + LANES - 1) / LANES;
+            for (int v = boundary - (1 << bit_index); v < boundary + (1 << bit_index) && found < 0; v++)
+              if (v >= 0 && v < 65536 && ((v >> bit_index) & 1) == value_bit
+                  && hash_lane({16'(v), 16'd0}) != hash_lane({16'(v ^ (1 << bit_index)), 16'd0}))
+                found = v;
+          end
+          if (found < 0) report_error($sformatf("bench: no lane boundary pair for bit %0d", bit_index));
+          else crossing.push_back(ref_model::aim_pair(group_of(base, 2 * bit_index + value_bit), ref_model::rand32(),
+                                                  32'hffff_0000, {16'(found), 16'd0}));
+        end
+      for (int round = 0; round < 4; round++)
+        for (int b = 0; b < crossing.size() / 4; b++)
+          for (int i = 0; i < 4; i++) ref_model::build_pair(crossing[4 * b + (i + round) % 4]);
+    end
+    ref_model::build_end();
+    run_query("groups: lane boundaries", 0, base, 4, 0, 1);
+
     // another block: pairs of the first block are now outside it
     ref_model::fresh_clear();
     ref_model::build_begin();
@@ -1456,6 +1506,21 @@ module agg_tile_tb;
 
   task automatic test_replay_order();
     logic [15:0] base = 16'h8811;
+
+    // the run's first spill: lanes 0 to 3 fill their bursts in the same
+    // cycles, so the write arbiter's first choice after reset is between
+    // four requests; AWREADY is held low after each address
+    ref_model::fresh_clear();
+    ref_model::build_begin();
+    for (int k = 0; k < 48; k++)
+      for (int l = 0; l < 4; l++) ref_model::build_pair(ref_model::fresh_pair(group_of(base, 4 * k + l), l, 0));
+    ref_model::build_end();
+    mem.aw_hold_cycles = 30;
+    run_query("replay_order: bursts ready together, address channel held", 16, base, 4, 1, 1);
+    if (ref_model::model_overflow != 4'hf || ref_model::model_lane_incomplete != '0)
+      report_error("bench: replay_order lockstep query is not as planned in the model");
+    mem.defaults();
+
     ref_model::fresh_clear();
     ref_model::build_begin();
     // level-1 partitions 0 and 1 only, so every lane also replays level 2

@@ -69,6 +69,7 @@ module axi_mem_model
   int          r_latency_max;
   int          error_write_burst;
   int          error_read_burst;
+  int          aw_hold_cycles;
   logic [15:0] group_base;
   longint unsigned rng;
 
@@ -96,6 +97,7 @@ module axi_mem_model
   int           stored [128];
   int           read_next [128];
   int           r_current;
+  int           aw_hold_left;
 
   function automatic void defaults();
     aw_ready_percent = 100;
@@ -108,6 +110,7 @@ module axi_mem_model
     r_latency_max = 40;
     error_write_burst = -1;
     error_read_burst = -1;
+    aw_hold_cycles = 0;
   endfunction
 
   function automatic void begin_query(logic [27:0] base, int cap, logic [15:0] block);
@@ -361,7 +364,11 @@ module axi_mem_model
         end
       end
 
-      awready <= roll(aw_ready_percent);
+      // an accepted address can hold the channel for a while, so the
+      // tile's address queue fills
+      if (awvalid && awready) aw_hold_left = aw_hold_cycles;
+      else if (aw_hold_left > 0) aw_hold_left--;
+      awready <= aw_hold_left == 0 && roll(aw_ready_percent);
       wready <= roll(w_ready_percent);
       arready <= roll(ar_ready_percent);
     end
@@ -402,6 +409,7 @@ module axi_mem_model
     cycle = 0;
     w_count = 0;
     r_current = -1;
+    aw_hold_left = 0;
     awready = 0;
     wready = 0;
     arready = 0;
