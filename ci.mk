@@ -3,7 +3,7 @@
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
-CI_FUNCTION_CHECKS ?= lock,design,bench,goals
+CI_FUNCTION_CHECKS ?= lock,design,bench,goals,coverage,mutants
 
 .PHONY: ci ci-function ci-layout ci-early
 
