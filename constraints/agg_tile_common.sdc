@@ -17,7 +17,10 @@ if {[llength $typical_only]} {
 }
 
 # port environment
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# the tile's timing views are written with flow_no_port_drivers set, because a driver would be counted into every arc
+if {![info exists ::flow_no_port_drivers]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # budgets count from the mean clock arrival at the registers

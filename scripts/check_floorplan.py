@@ -9,6 +9,7 @@ import odb
 LANE_GRID_UM = 0.576
 LANE_UTILISATION_PCT = (50.0, 56.0)
 KEEPOUT_SHARE_PCT = (4.0, 6.0)
+TILE_ASPECT = (1.15, 1.25)
 MAX_CHANNEL_UM = 12.0
 LANE_TOP_LAYER = "M5"
 TILE_TOP_LAYER = "M7"
@@ -281,6 +282,8 @@ def check_tile(args):
     die = box_um(block, block.getDieArea())
     width, height = die[2] - die[0], die[3] - die[1]
     print(f"tile: outline {width:.3f} x {height:.3f} um, {width / height:.3f} to 1")
+    low, high = TILE_ASPECT
+    rule(low <= width / height <= high, f"tile: aspect {width / height:.3f} to 1, {low} to {high} allowed")
 
     # lanes
     lanes = [inst for inst in block.getInsts() if inst.getMaster().getName() == "agg_lane"]
@@ -294,6 +297,12 @@ def check_tile(args):
         rule(inst.getOrient() == "R0", f"tile: top-row lane {inst.getName()} is {inst.getOrient()}, planned R0")
     for inst in bottom:
         rule(inst.getOrient() == "MX", f"tile: bottom-row lane {inst.getName()} is {inst.getOrient()}, planned MX")
+    # with an odd count the bottom row is one short, and its empty slot is the east one
+    columns = [lane_boxes[i.getName()][0] for i in top]
+    below = [lane_boxes[i.getName()][0] for i in bottom]
+    rule(len(bottom) == len(lanes) - len(top) and all(abs(a - b) < 1e-3 for a, b in zip(columns, below)),
+         f"tile: bottom-row lanes under the first {len(bottom)} of {len(top)} columns"
+         + (", the east slot empty" if len(bottom) < len(top) else ""))
     for inst in lanes:
         box = inst.getBBox()
         rule(all(on_grid(block, v, LANE_GRID_UM) for v in (box.xMin(), box.yMin(), box.getDX(), box.getDY())),
@@ -321,6 +330,8 @@ def check_tile(args):
         blocked = {o.getBBox().getTechLayer().getName() for o in block.getObstructions()
                    if box_um(block, o.getBBox()) == keepout}
         rule(all(layer in blocked for layer in KEEPOUT_LAYERS), "tile: keep-out blocked on " + ", ".join(KEEPOUT_LAYERS))
+        if spine:
+            rule(keepout[1] > spine[1], f"tile: keep-out from y = {keepout[1]:.3f}, above the spine's top at {spine[1]:.3f}")
         cells = [inst.getName() for inst in block.getInsts() if overlaps(box_um(block, inst.getBBox()), keepout)]
         rule(not cells, "tile: no cell in the keep-out" + (f" ({len(cells)}, such as {cells[0]})" if cells else ""))
         shapes = set()

@@ -1,5 +1,6 @@
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
+flow_hook tile_floorplan
 proc on_lane_grid {microns} { snap_down $microns $::lane_grid_um }
 proc dbu {microns} { ord::microns_to_dbu $microns }
 
@@ -25,10 +26,15 @@ set north_margin [on_lane_grid $north_margin_um]
 set east_strip [on_lane_grid $east_strip_um]
 set west_gap [on_lane_grid $west_gap_um]
 
-# outline
-set tile_height [expr {$south_strip + 2 * $lane_height + $spine + $north_margin}]
+# outline: the lane rows and the spine set the height, unless the 1.2 to 1 width would leave the west strip short,
+# in which case the south strip grows
+set rows_height [expr {2 * $lane_height + $spine + $north_margin}]
+set fixed_width [expr {$east_strip + $columns * $lane_width + ($columns - 1) * $channel + $west_gap}]
+set tile_height [snap_up [expr {max($south_strip + $rows_height, \
+    ($fixed_width + $min_west_strip_um + $lane_grid_um) / $tile_aspect)}] $lane_grid_um]
+set south_strip [expr {$tile_height - $rows_height}]
 set tile_width [on_lane_grid [expr {$tile_aspect * $tile_height}]]
-set lane_x0 [expr {$tile_width - $east_strip - $columns * $lane_width - ($columns - 1) * $channel}]
+set lane_x0 [expr {$tile_width - $fixed_width + $west_gap}]
 set west_strip [expr {$lane_x0 - $west_gap}]
 if {$west_strip < $min_west_strip_um} {
     puts "error: the west strip is $west_strip um wide, less than $min_west_strip_um um"
@@ -62,6 +68,10 @@ if {abs($keepout_y0 / $row_height - round($keepout_y0 / $row_height)) < 0.1} {
     set keepout_height [expr {$keepout_height - $lane_grid_um}]
     set keepout_y0 [expr {$tile_height - $keepout_height}]
 }
+if {$keepout_y0 < $spine_y1 + $min_keepout_clearance_um} {
+    puts "error: the keep-out reaches down to $keepout_y0 um, within $min_keepout_clearance_um um of the spine"
+    exit 1
+}
 lassign [list [dbu 0] [dbu $keepout_y0] [dbu $west_strip] [dbu $tile_height]] kx0 ky0 kx1 ky1
 odb::dbBlockage_create $block $kx0 $ky0 $kx1 $ky1
 foreach layer $keepout_layers {
@@ -80,12 +90,33 @@ foreach row [$block getRows] {
     odb::dbRow_destroy $row
     odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $sites $step
 }
-cut_rows -halo_width_x $lane_halo_um -halo_width_y $lane_halo_um
-tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance_um \
-    -halo_width_x $lane_halo_um -halo_width_y $lane_halo_um
+# rows stop short of the lanes' pin edges, which keeps cell pins and rails out of the strip in front of the 700 pins
+# of each lane
+cut_rows -halo_width_x $lane_halo_um -halo_width_y $lane_pin_halo_um
 
-puts [format "tile %.3f x %.3f um, lane %.3f x %.3f um, west strip %.3f um, spine %.3f um, channels %.3f um" \
-    $tile_width $tile_height $lane_width $lane_height $west_strip $spine $channel]
+# The spine and the channels are routed only on their own layers and on M6 over the lane edges, so the placer may
+# fill them only partly. Packed full, they asked for three times the tracks that they have.
+# soft, so that the taps and end caps under them pass the placement check
+proc partial_blockage {args} {
+    set blockage [create_blockage {*}$args]
+    $blockage setSoft
+}
+set lanes_x1 [expr {$lane_x0 + $columns * $lane_width + ($columns - 1) * $channel}]
+partial_blockage -region [list $lane_x0 $spine_y0 $lanes_x1 $spine_y1] -max_density $spine_max_density
+set bottom_lanes [expr {[llength $lanes] - $columns}]
+for {set column 1} {$column < $columns} {incr column} {
+    set x1 [expr {$lane_x0 + $column * ($lane_width + $channel)}]
+    set x0 [expr {$x1 - $channel}]
+    partial_blockage -region [list $x0 $spine_y1 $x1 [expr {$spine_y1 + $lane_height}]] -max_density $spine_max_density
+    if {$column < $bottom_lanes} {
+        partial_blockage -region [list $x0 $south_strip $x1 $spine_y0] -max_density $spine_max_density
+    }
+}
+tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance_um \
+    -halo_width_x $lane_halo_um -halo_width_y $lane_pin_halo_um
+
+puts [format "tile %.3f x %.3f um, lane %.3f x %.3f um, west strip %.3f um, south strip %.3f um, spine %.3f um, \
+    channels %.3f um" $tile_width $tile_height $lane_width $lane_height $west_strip $south_strip $spine $channel]
 puts [format "keep-out %.3f x %.3f um, %.2f%% of the tile" $west_strip $keepout_height \
     [expr {100.0 * $west_strip * $keepout_height / ($tile_width * $tile_height)}]]
 save_stage 2_1_floorplan

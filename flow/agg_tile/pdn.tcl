@@ -9,8 +9,8 @@ define_pdn_grid -name core
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch_um -offset 2.4
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch_um -offset 2.4
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch $upper_strap_pitch_um -offset 4.8
+add_pdn_stripe -grid core -layer M6 -width $m6_strap_width_um -spacing 0.096 -pitch $m6_strap_pitch_um -offset 2.4
+add_pdn_stripe -grid core -layer M7 -width $m7_strap_width_um -spacing 0.16 -pitch $m7_strap_pitch_um -offset 4.8
 add_pdn_stripe -grid core -layer M8 -width $mesh_width_um -spacing $mesh_width_um -pitch $mesh_pitch_um -offset 4.8
 add_pdn_stripe -grid core -layer M9 -width $mesh_width_um -spacing $mesh_width_um -pitch $mesh_pitch_um -offset 4.8
 add_pdn_connect -grid core -layers {M1 M2}

@@ -4,6 +4,14 @@ source $::env(FLOW_ROOT)/flow/lib/helpers.tcl
 load_stage 3_1_place_gp
 flow_hook repair
 source $::env(DESIGN_DIR)/scan_lanes.tcl
+
+# The partial blockages over the spine and channels have served the global placer. They go before repair, because
+# DEF lets a blockage be soft or partial but not both, and sign-off reads the layout from DEF.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 estimate_parasitics -placement
 

@@ -23,7 +23,8 @@ proc pin_net {iterm} {
     return $net
 }
 
-# the load pin on the net, also behind buffers that repair may have put in
+# the load pin on the net, also behind buffers and inverters that repair may have put in, as on the long way from
+# the last top-row lane to the first bottom-row one
 proc load_on {net master pin} {
     set nets [list $net]
     for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
@@ -36,7 +37,7 @@ proc load_on {net master pin} {
                 if {[string match $master $cell] && [[$iterm getMTerm] getName] eq $pin} {
                     return $iterm
                 }
-                if {[string match BUF* $cell]} {
+                if {[regexp {^(BUF|INV|HB)} $cell]} {
                     lappend next [[$inst findITerm Y] getNet]
                 }
             }

@@ -69,7 +69,10 @@ proc register_before {net} {
     return ""
 }
 
-set clock_ports [lmap source [get_property [all_clocks] sources] { get_full_name $source }]
+set clock_ports {}
+foreach clock [all_clocks] {
+    lappend clock_ports {*}[lmap source [get_property $clock sources] { get_full_name $source }]
+}
 set port_registers {}
 foreach port [[ord::get_db_block] getBTerms] {
     set name [$port getName]
