@@ -18,3 +18,27 @@ ci-layout: ci-lane-place place-lane eq-lane views-lane place-tile
 ci-early: ci-layout
 	$(SIGNOFF) run signoff/agg_lane.toml --early $(BUILD)/agg_lane/3_place.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_lane_early
 	$(SIGNOFF) run signoff/agg_tile.toml --early $(BUILD)/agg_tile/3_place.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_tile_early
+
+# the whole sign-off: every level rebuilt to GDS, the sign-off command on the lane and then the tile,
+# and the project's own checks; every step runs, and the target fails if any of them failed
+SIGNOFF_OWN_CHECKS := flat-timing check-targets check-targets-bad check-latency check-latency-bad \
+    check-floorplan check-floorplan-bad scan-shift scan-shift-bad four-state
+
+.PHONY: signoff scan-shift scan-shift-bad four-state
+
+signoff:
+	$(MAKE) lane tile
+	@status=0; \
+	$(SIGNOFF) run signoff/agg_lane.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/agg_lane || status=1; \
+	$(SIGNOFF) run signoff/agg_tile.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/agg_tile || status=1; \
+	for check in $(SIGNOFF_OWN_CHECKS); do $(MAKE) $$check || { echo "failed: $$check"; status=1; }; done; \
+	exit $$status
+
+scan-shift:
+	scripts/scan_shift_sim.sh all
+
+scan-shift-bad:
+	scripts/scan_shift_sim.sh --cut lane
+
+four-state:
+	scripts/xprop_sim.sh

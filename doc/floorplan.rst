@@ -17,11 +17,13 @@ fall on the tile's tracks.
 Lane
 ----
 
-The lane outline is sized from its trial synthesis:
+The lane outline is sized from its netlist as it stands after the scan swap,
+with each plain flop counted at the area of its scan twin and the taps
+estimated from the row count:
 
 .. code-block:: none
 
-   area   = (cell area + macro area) / 0.53
+   area   = (swapped cells + taps + macros) / 0.53
    height = 139 um or more, for the four-bank stack, on the 0.576 um grid
    width  = area / height, on the 0.576 um grid
 
@@ -30,22 +32,14 @@ The lane outline is sized from its trial synthesis:
 
    * - Item
      - Value
-   * - Cell area of the trial synthesis
-     - 3,012 um2
+   * - Cells after the scan swap, taps included
+     - 3,449 um2
    * - Macros
      - 7 x ``fakeregfile_128x64`` (8.36 x 33.6 um), 1,966 um2
    * - Outline
-     - 67.392 x 139.392 um (9,394 um2)
-   * - Utilisation by the derivation
-     - 53.0%
-   * - Utilisation at the floorplan, after the scan swap and taps
-     - 57.6% (3,443 um2 of cells)
-
-The scan flops and taps are not in the trial synthesis, so the floorplan
-holds 431 um2 more cells than the outline was derived for, and it falls
-outside the 53% +- 3 that the floorplan check allows. The outline must be
-derived from the cell area after the scan swap, about 14% over the trial
-synthesis.
+     - 73.728 x 139.392 um (10,277 um2)
+   * - Utilisation at the floorplan
+     - 52.7%
 
 The four set banks are stacked on the west edge and mirrored (MY), so that
 their pins face east. The two counter banks and the staging buffer stand on
@@ -58,13 +52,26 @@ are the M5 straps.
 Tile
 ----
 
+The tile is 1.2 wide to 1 tall. Its height is set by the two lane rows, the
+spine and a north margin, unless the width that follows would leave the west
+strip narrower than 56 um. The south strip then grows until the west strip
+reaches 56 um, because a narrower west strip needs a taller keep-out, which
+would reach down to the spine and the clock pin.
+
 .. code-block:: none
 
-   height = south strip + 2 x lane height + spine + north margin
-   width  = 1.2 x height, on the 0.576 um grid
-   west strip = width - east strip - columns x lane width - (columns - 1) x channel - west gap
+   fixed width = east strip + columns x lane width + (columns - 1) x channel + west gap
+   height      = max(south strip + 2 x lane height + spine + north margin,
+                     (fixed width + 56 + 0.576) / 1.2), on the 0.576 um grid
+   width       = 1.2 x height, on the 0.576 um grid
+   west strip  = width - fixed width
+   south strip = height - (2 x lane height + spine + north margin)
 
-With eight lanes of 67.392 x 139.392 um this gives the following regions.
+With seven lanes of 73.728 x 139.392 um the tile has four columns. The top
+row holds lanes 0 to 3, the bottom row lanes 4 to 6 under the first three
+columns, and the east slot of the bottom row is empty, because the merge
+stage of that column adds zero for the missing lane. The empty slot holds
+rows like the strips and takes spine logic.
 
 .. list-table::
    :header-rows: 1
@@ -74,35 +81,39 @@ With eight lanes of 67.392 x 139.392 um this gives the following regions.
      - y
      - Holds
    * - Keep-out
-     - 0 to 47.232
-     - 186.624 to 299.520
+     - 0 to 57.024
+     - 215.424 to 328.896
      - nothing (placement and M1 to M7 blocked)
    * - West strip
-     - 0 to 47.232
-     - 0 to 186.624
+     - 0 to 57.024
+     - 0 to 215.424
      - ingress, duplicate filter and hashers at the spine's height, scheduler
        and registers in the south-west
-   * - Bottom lanes 4 to 7
-     - 50.688, 127.872, 205.056, 282.240
-     - 7.488 to 146.880
+   * - Bottom lanes 4 to 6
+     - 60.480, 144.000, 227.520
+     - 36.864 to 176.256
      - ``agg_lane`` in MX, pins facing north
+   * - Empty slot
+     - 311.040 to 384.768
+     - 36.864 to 176.256
+     - spine logic
    * - Spine
-     - 47.232 to 349.632
-     - 146.880 to 158.400
+     - 57.024 to 384.768
+     - 176.256 to 187.776
      - column registers of the broadcast, spill chain, merge chain and
        credits
    * - Top lanes 0 to 3
-     - 50.688, 127.872, 205.056, 282.240
-     - 158.400 to 297.792
+     - 60.480, 144.000, 227.520, 311.040
+     - 187.776 to 327.168
      - ``agg_lane`` in R0, pins facing south
    * - East strip
-     - 349.632 to 359.424
-     - 0 to 299.520
+     - 384.768 to 394.560
+     - 0 to 328.896
      - result packer and port registers at its south end
    * - South strip
-     - 47.232 to 349.632
-     - 0 to 7.488
-     - memory-port and ECO wiring
+     - 57.024 to 384.768
+     - 0 to 36.864
+     - memory-port logic and ECO wiring
 
 .. list-table::
    :header-rows: 1
@@ -110,23 +121,59 @@ With eight lanes of 67.392 x 139.392 um this gives the following regions.
    * - Figure
      - Value
    * - Outline
-     - 359.424 x 299.520 um (1.2 to 1), 107,655 um2
+     - 394.560 x 328.896 um (1.200 to 1), 129,769 um2
+   * - Lanes
+     - 7 x 10,277 um2, 71,940 um2
    * - Spine
      - 11.520 um
    * - Channels between lanes
      - 9.792 um
    * - West gap between the west strip and the first column
      - 3.456 um
+   * - North margin
+     - 1.728 um
    * - Keep-out
-     - 47.232 x 112.896 um, 5,332 um2, 4.95% of the tile
+     - 57.024 x 113.472 um, 6,471 um2, 4.99% of the tile
 
 The keep-out spans the west strip's width and is as tall as 5% of the tile
 needs. Its lower edge is kept off the 0.27 um row boundaries, because a
-followpin on the boundary would be cut in half by the keep-out. No row,
-cell, pin or supply wire lies in it, and routing blockages cover M1 to M7.
+followpin on the boundary would be cut in half by the keep-out, and it must
+stay 20 um above the spine, or the floorplan stops. No row, cell, pin or
+supply wire lies in it, and routing blockages cover M1 to M7.
 
-With seven lanes the last bottom slot stays empty, and with six the tile
-has three columns. The scripts take the lane count from the netlist.
+Rows stop 2 um short of the lanes' spine-side edges and 0.5 um from their
+other edges. Each lane has about 700 signal pins along 55 um of that edge, on
+every second M3 and M5 track, and the strip in front of them holds no cell
+pins or rails. The lane abstract's obstructions on M3 to M5 reach 23 nm below
+that edge, where the lane has no metal, and covered the way into every pin.
+The tile is built with a copy of the abstract whose obstructions on those
+layers are clipped to the outline (``flow/agg_tile/clip_lane_obs.py``).
+
+The scripts take the lane count and the lane size from the netlist and the
+lane abstract, so the tile follows a new lane outline when the lane's views
+change. With six lanes the tile has three full columns.
+
+.. figure:: images/agg_tile.png
+   :width: 100%
+
+   The routed tile, north up, with the keep-out in the north-west corner and
+   the empty slot at the east end of the bottom row.
+
+Placement
+---------
+
+The spine and the channels between lanes are only 11.52 and 9.792 um wide, and
+their wires leave them on their own layers or on M6 over the lane edges. The
+global placer sees partial blockages over both that allow 30% of their area
+to be filled. Without them it packed the spine full of logic that was not
+column logic, and the global route then asked for three times the tracks
+that the spine has (8,400 nets across the edge of one column's spine
+segment). The blockages are removed once global placement is done, because
+DEF cannot hold a blockage that is both soft and partial.
+
+The target density of the global placer is 0.40. The spine logic takes about
+8,600 um2 of cells after repair and the clock tree, on about 51,000 um2
+outside the lanes and the keep-out.
 
 Spine and channels
 ------------------
@@ -160,7 +207,8 @@ column. About 750 nets cross it:
 
 The tracks along the cut are the horizontal layers of the 11.52 um spine
 and the M6 tracks over the lanes' spine-side edges, which the lanes leave
-free because they stop at M5:
+free because they stop at M5. The M6 supply straps (two of 0.576 um every
+5.4 um) take 23% of M6:
 
 .. list-table::
    :header-rows: 1
@@ -182,32 +230,64 @@ free because they stop at M5:
      - 120
    * - M6 in the spine
      - 0.064
-     - 180
+     - 139 between straps
      - half
-     - 90
+     - 69
    * - M6 over 40 um of each lane row
      - 0.064
-     - 1,250
-     - 60% (straps, pin drops)
-     - 750
+     - 963 between straps
+     - 60% (pin drops)
+     - 578
    * - Total
      -
      -
      -
-     - 1,040
+     - 847
 
-The density of 750 uses 72% of the 1,040 usable tracks, so the cut meets
-the lower bound with margin. It does not meet ``2d - 1`` as a two-layer
-channel, and it need not: the nets leave the cut at every column, where
-they drop to the lane pins within 20 um of the spine, and the router has
-six layers. The merge and spill paths are chains of one stage per column
-for this reason. Separate counter and spill buses from every lane would put
-about 2,500 nets through the same cut.
+The density of 750 uses 89% of the 847 usable tracks, so the cut meets the
+lower bound, with less margin than before the straps were widened for the
+drop. It does not meet ``2d - 1`` as a two-layer channel, and it need not:
+the nets leave the cut at every column, where they drop to the lane pins
+within 20 um of the spine, and the router has six layers. The merge and
+spill paths are chains of one stage per column for this reason. Separate
+counter and spill buses from every lane would put about 2,500 nets through
+the same cut.
+
+The routed tile gives the measured side (``make cut-tile``, nets whose wires
+cross the cut within the spine and 40 um of lane row on either side):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut
+     - Nets
+     - M2
+     - M4
+     - M6
+   * - between columns 0 and 1 (x = 139.1)
+     - 673
+     - 200
+     - 304
+     - 179
+   * - between columns 1 and 2 (x = 222.6)
+     - 719
+     - 166
+     - 350
+     - 208
+   * - between columns 2 and 3 (x = 306.1)
+     - 1,259
+     - 347
+     - 694
+     - 389
+
+The last cut also runs through the empty slot, whose rows hold spine logic
+up to 40 um below the spine, and its local wires are counted there.
 
 The 9.792 um channels between lanes carry only the clock branches, the
 scan chains and the south strip's wires, far below their 272 M3, 204 M5
-and 153 M7 tracks. A global route of the tile without overflow in the spine
-is the test of this sizing.
+and 153 M7 tracks (fewer where an M7 strap pair crosses). A global route of
+the tile without overflow in the spine is the test of this sizing, and the
+routed tile passes it (``runs/2026-12-23-tile-route.rst``).
 
 Pins
 ----
@@ -277,37 +357,114 @@ M5 supply pins through the M6 straps that cross them.
      - 10.8
    * - M6
      - straps, also over the lanes, with vias to their M5 pins
-     - 0.288
-     - 10.8
+     - 0.576
+     - 5.4
    * - M7
      - straps
-     - 0.544
-     - 21.6
+     - 1.088
+     - 10.8
    * - M8, M9
      - mesh, supply pins on M9
-     - 1.6
+     - 2.0
      - 21.6
 
-The pitch is that of each net, and VDD and VSS alternate. The vias between
+The pitch is that of each net, and VDD and VSS alternate. The M7 straps of
+1.088 um break the largest M7 width of the flow's DRC deck (0.64 um), and are
+to be replaced by straps of 0.544 um every 5.4 um, which carry the same
+copper. The vias between
 M6 and M7 use a cut pitch of 0.078 um and those between M8 and M9 a cut
 pitch of 0.114 um, because the default via arrays break the via spacing
-rules above M6.
+rules above M6. The keep-out's grid metal is clipped back to its edge.
 
 The static drop budget is 3% of the supply for each rail. The lane takes
 1.0%, from its M5 pins to its cells, and the tile takes 2.0%, from its
-sources to the lane pins and its own cells. Each register file counts as
-2 mW. The mesh is the main term of the tile's share: a strap of width
-``w`` and sheet resistance ``R`` that carries a current density ``J`` over
-a pitch ``p`` between feed points ``L`` apart drops
+sources to the lane pins and its own cells. The tile is fed from bumps over
+its M9 straps, 43.2 um apart for each net, VDD's counted from the south-west
+corner and VSS's from the north-east one, so that each net has a row near
+one die edge and the other net's row lies between. Each bump is a 16 um pad,
+fed at three points along its strap, and no bump stands over the keep-out.
+Sign-off takes the same points as its sources (``signoff/agg_tile.toml``).
 
-.. code-block:: none
+The lanes draw most of the current. Each counts at its own run's power,
+57 mW with its register files, against 38 mW for all of the spine's cells at
+an activity of 0.2 (437 mW in all). The drop is dominated by the way from
+the mesh down to the lane pins. With M6 at 0.288 um every 10.8 um, M7 at
+0.544 um every 21.6 um and a mesh of 1.6 um, the lanes' pins saw 5% of the
+supply. Doubling M6 and M7 in width and density, a 2 um mesh, and VSS bumps
+counted from the far corner so that the top lane row has a row of its own
+took that to 1.5%.
 
-   V = J x p x (R / w) x L^2 / 8
+.. list-table::
+   :header-rows: 1
 
-For feed points on every second M9 strap (``L`` = 43.2 um), ``R`` = 0.4
-ohm a square and an assumed 250 mW at 0.7 V over the tile (3.3 A/mm2),
-this is about 4 mV or 0.6% of the supply on one mesh layer alone. The tile
-power and the drop have not been measured yet.
+   * - Net
+     - Bumps
+     - Worst drop
+   * - VDD
+     - 69
+     - 10.8 mV, 1.54% of 0.7 V
+   * - VSS
+     - 69
+     - 10.3 mV, 1.47% of 0.7 V
+
+These figures come from the layout tool's static analysis at the typical
+corner with a set activity (``make ir-tile``), and are estimates until
+sign-off's workload gives the power.
+
+Clock tree
+----------
+
+``clk`` enters on the west edge at the spine's middle. A trunk of repeaters,
+at most 120 um apart, runs along the spine to the middle of the lane
+columns, and from there the trunk is halved level by level, one buffer in
+the middle of each half, down to one tap buffer at the middle of each lane
+column. Every tap sees the same buffers and about the same wire, so the taps
+are clocked within 7 ps of each other. All trunk cells stand in the
+spine and are kept from later repairs.
+
+Each tap drives the two lane ``clk`` pins of its column and that column's
+spine registers (``g_column[c]``). Every other ``clk`` register goes to the
+tap nearest to it in x, so the west strip hangs on column 0 and the east
+strip on column 3. The tree builder then builds a tree under each tap and
+balances it with the lane's insertion delay from its timing view
+(``max_clock_tree_path``, about 195 ps at the slow corner). The lane pins
+thus come out early, close to the tap, and the spine registers late, so that
+the lanes' registers and the spine's are clocked together. A latency set
+on the lane pins in the constraints would do nothing here, because the tree
+builder ignores latencies on pins. ``hclk`` drives the register block alone
+and has a tree of its own.
+
+The constraints are read again once the tree is built, because the port
+budgets count from the mean clock arrival at the registers, and setup and
+hold are then repaired at both corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (routed, extracted)
+     - Slow
+     - Fast
+   * - Arrival at the taps
+     - 189 to 197 ps
+     - 127 to 134 ps
+   * - Lane ``clk`` pins
+     - 266 to 323 ps
+     - 174 to 210 ps
+   * - Spine registers, mean and range
+     - 497 ps, 460 to 529 ps
+     - 312 ps, 288 to 330 ps
+   * - Port registers, farthest from the mean
+     - 33.5 ps
+     - 23.2 ps
+   * - Lane registers against the spine's mean
+     - -31 to +26 ps
+     - -20 to +16 ps
+
+The lane registers' arrival is the arrival at the lane pin plus the mean
+arrival behind the lane's own pin in the lane's run (``make clocks-tile``).
+Flat timing of the tile with the lanes' routed netlists and parasitics
+failed in the layout tool, whose ``read_spef -path`` found only the first of
+the seven lane instances, so these figures rest on the lane's own run.
 
 Scan chains
 -----------
@@ -361,14 +518,19 @@ the check fails there.
    * - lane
      - Top routing layer M5 in the settings, no signal pin or wire above M5
    * - tile
+     - Outline 1.15 to 1.25 wide to 1 tall
+   * - tile
      - ``ceil(LANES/2)`` lanes in the top row in R0, the rest in MX below
+   * - tile
+     - Bottom-row lanes under the first columns, the east slot empty with an
+       odd lane count
    * - tile
      - Lane origins and sizes on the 0.576 um grid
    * - tile
      - Channels and spine more than 0 and at most 12 um
    * - tile
      - One keep-out in the north-west corner, 4 to 6% of the tile, blocked on
-       M1 to M7, with no cell, pin or wire in it
+       M1 to M7, with no cell, pin or wire in it, above the spine
    * - tile
      - ``clk`` on the west edge within the spine's height, ``s_axis_*`` on
        the west edge within 60 um of the spine's middle

@@ -62,3 +62,33 @@ that sign-off judges.
      - 0
      - 0
      - 10,277 die, 3,812 cells, 1,966 macros
+   * - 2026-12-23
+     - ``2026-12-23-tile-route.rst``
+     - ``agg_tile``, spine packed by the placer
+     - global route, stopped
+     - 
+     - 
+     - 
+     - GRT-0232, 8,400 nets across one spine segment for 5,748 tracks
+     - 
+     - 129,769 die
+   * - 2026-12-23
+     - ``2026-12-23-tile-route.rst``
+     - ``agg_tile``, seven lanes
+     - GDS, views, sign-off
+     - +73.9 ps
+     - 0
+     - -3.3 ps
+     - 0
+     - 2,282,519 (bottom-row lanes misplaced in the GDS)
+     - 129,769 die, 8,730 cells, 71,940 lanes
+   * - 2026-12-23
+     - ``2026-12-23-tile-route.rst``
+     - ``agg_tile``, ECO hold margin 20 ps
+     - GDS, views, sign-off of the failed groups
+     - +73.7 ps
+     - 0
+     - -0.35 ps
+     - 0
+     - see the record
+     - 129,769 die, about 9,700 cells, 71,940 lanes

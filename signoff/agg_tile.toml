@@ -18,11 +18,125 @@ sdc = ["constraints/agg_tile_shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
 
+# the lane abstract with its obstructions on M3 to M5 clipped to the outline, as the tile was built with it
 [[macro]]
 name = "agg_lane"
-lef = "build/agg_lane/views/agg_lane.lef"
+lef = "build/flow_tile/agg_lane.lef"
 gds = "build/agg_lane/final.gds"
-lib = { slow = "build/agg_lane/views/agg_lane_slow.lib", fast = "build/agg_lane/views/agg_lane_fast.lib" }
+lib = { slow = "build/agg_lane/views/agg_lane_slow.lib", fast = "build/agg_lane/views/agg_lane_fast.lib", typical = "build/agg_lane/views/agg_lane_typical.lib" }
+
+# Bumps over the M9 straps, 43.2 um apart for each net (VDD counted from the south-west corner, VSS from the
+# north-east one), each fed at three points along its strap under a 16 um pad, none over the keep-out
+# (flow/agg_tile/ir_drop.tcl writes them)
+[power]
+sources.VDD = [
+    ["M9", 30.400, 7.800], ["M9", 30.400, 13.800], ["M9", 30.400, 19.800], ["M9", 73.600, 7.800],
+    ["M9", 73.600, 13.800], ["M9", 73.600, 19.800], ["M9", 116.800, 7.800], ["M9", 116.800, 13.800],
+    ["M9", 116.800, 19.800], ["M9", 160.000, 7.800], ["M9", 160.000, 13.800], ["M9", 160.000, 19.800],
+    ["M9", 203.200, 7.800], ["M9", 203.200, 13.800], ["M9", 203.200, 19.800], ["M9", 246.400, 7.800],
+    ["M9", 246.400, 13.800], ["M9", 246.400, 19.800], ["M9", 289.600, 7.800], ["M9", 289.600, 13.800],
+    ["M9", 289.600, 19.800], ["M9", 332.800, 7.800], ["M9", 332.800, 13.800], ["M9", 332.800, 19.800],
+    ["M9", 376.000, 7.800], ["M9", 376.000, 13.800], ["M9", 376.000, 19.800], ["M9", 30.400, 47.200],
+    ["M9", 30.400, 53.200], ["M9", 30.400, 59.200], ["M9", 73.600, 47.200], ["M9", 73.600, 53.200],
+    ["M9", 73.600, 59.200], ["M9", 116.800, 47.200], ["M9", 116.800, 53.200], ["M9", 116.800, 59.200],
+    ["M9", 160.000, 47.200], ["M9", 160.000, 53.200], ["M9", 160.000, 59.200], ["M9", 203.200, 47.200],
+    ["M9", 203.200, 53.200], ["M9", 203.200, 59.200], ["M9", 246.400, 47.200], ["M9", 246.400, 53.200],
+    ["M9", 246.400, 59.200], ["M9", 289.600, 47.200], ["M9", 289.600, 53.200], ["M9", 289.600, 59.200],
+    ["M9", 332.800, 47.200], ["M9", 332.800, 53.200], ["M9", 332.800, 59.200], ["M9", 376.000, 47.200],
+    ["M9", 376.000, 53.200], ["M9", 376.000, 59.200], ["M9", 30.400, 90.400], ["M9", 30.400, 96.400],
+    ["M9", 30.400, 102.400], ["M9", 73.600, 90.400], ["M9", 73.600, 96.400], ["M9", 73.600, 102.400],
+    ["M9", 116.800, 90.400], ["M9", 116.800, 96.400], ["M9", 116.800, 102.400], ["M9", 160.000, 90.400],
+    ["M9", 160.000, 96.400], ["M9", 160.000, 102.400], ["M9", 203.200, 90.400], ["M9", 203.200, 96.400],
+    ["M9", 203.200, 102.400], ["M9", 246.400, 90.400], ["M9", 246.400, 96.400], ["M9", 246.400, 102.400],
+    ["M9", 289.600, 90.400], ["M9", 289.600, 96.400], ["M9", 289.600, 102.400], ["M9", 332.800, 90.400],
+    ["M9", 332.800, 96.400], ["M9", 332.800, 102.400], ["M9", 376.000, 90.400], ["M9", 376.000, 96.400],
+    ["M9", 376.000, 102.400], ["M9", 30.400, 133.600], ["M9", 30.400, 139.600], ["M9", 30.400, 145.600],
+    ["M9", 73.600, 133.600], ["M9", 73.600, 139.600], ["M9", 73.600, 145.600], ["M9", 116.800, 133.600],
+    ["M9", 116.800, 139.600], ["M9", 116.800, 145.600], ["M9", 160.000, 133.600], ["M9", 160.000, 139.600],
+    ["M9", 160.000, 145.600], ["M9", 203.200, 133.600], ["M9", 203.200, 139.600], ["M9", 203.200, 145.600],
+    ["M9", 246.400, 133.600], ["M9", 246.400, 139.600], ["M9", 246.400, 145.600], ["M9", 289.600, 133.600],
+    ["M9", 289.600, 139.600], ["M9", 289.600, 145.600], ["M9", 332.800, 133.600], ["M9", 332.800, 139.600],
+    ["M9", 332.800, 145.600], ["M9", 376.000, 133.600], ["M9", 376.000, 139.600], ["M9", 376.000, 145.600],
+    ["M9", 30.400, 176.800], ["M9", 30.400, 182.800], ["M9", 30.400, 188.800], ["M9", 73.600, 176.800],
+    ["M9", 73.600, 182.800], ["M9", 73.600, 188.800], ["M9", 116.800, 176.800], ["M9", 116.800, 182.800],
+    ["M9", 116.800, 188.800], ["M9", 160.000, 176.800], ["M9", 160.000, 182.800], ["M9", 160.000, 188.800],
+    ["M9", 203.200, 176.800], ["M9", 203.200, 182.800], ["M9", 203.200, 188.800], ["M9", 246.400, 176.800],
+    ["M9", 246.400, 182.800], ["M9", 246.400, 188.800], ["M9", 289.600, 176.800], ["M9", 289.600, 182.800],
+    ["M9", 289.600, 188.800], ["M9", 332.800, 176.800], ["M9", 332.800, 182.800], ["M9", 332.800, 188.800],
+    ["M9", 376.000, 176.800], ["M9", 376.000, 182.800], ["M9", 376.000, 188.800], ["M9", 73.600, 220.000],
+    ["M9", 73.600, 226.000], ["M9", 73.600, 232.000], ["M9", 116.800, 220.000], ["M9", 116.800, 226.000],
+    ["M9", 116.800, 232.000], ["M9", 160.000, 220.000], ["M9", 160.000, 226.000], ["M9", 160.000, 232.000],
+    ["M9", 203.200, 220.000], ["M9", 203.200, 226.000], ["M9", 203.200, 232.000], ["M9", 246.400, 220.000],
+    ["M9", 246.400, 226.000], ["M9", 246.400, 232.000], ["M9", 289.600, 220.000], ["M9", 289.600, 226.000],
+    ["M9", 289.600, 232.000], ["M9", 332.800, 220.000], ["M9", 332.800, 226.000], ["M9", 332.800, 232.000],
+    ["M9", 376.000, 220.000], ["M9", 376.000, 226.000], ["M9", 376.000, 232.000], ["M9", 73.600, 263.200],
+    ["M9", 73.600, 269.200], ["M9", 73.600, 275.200], ["M9", 116.800, 263.200], ["M9", 116.800, 269.200],
+    ["M9", 116.800, 275.200], ["M9", 160.000, 263.200], ["M9", 160.000, 269.200], ["M9", 160.000, 275.200],
+    ["M9", 203.200, 263.200], ["M9", 203.200, 269.200], ["M9", 203.200, 275.200], ["M9", 246.400, 263.200],
+    ["M9", 246.400, 269.200], ["M9", 246.400, 275.200], ["M9", 289.600, 263.200], ["M9", 289.600, 269.200],
+    ["M9", 289.600, 275.200], ["M9", 332.800, 263.200], ["M9", 332.800, 269.200], ["M9", 332.800, 275.200],
+    ["M9", 376.000, 263.200], ["M9", 376.000, 269.200], ["M9", 376.000, 275.200], ["M9", 73.600, 300.200],
+    ["M9", 73.600, 306.200], ["M9", 73.600, 312.200], ["M9", 116.800, 300.200], ["M9", 116.800, 306.200],
+    ["M9", 116.800, 312.200], ["M9", 160.000, 300.200], ["M9", 160.000, 306.200], ["M9", 160.000, 312.200],
+    ["M9", 203.200, 300.200], ["M9", 203.200, 306.200], ["M9", 203.200, 312.200], ["M9", 246.400, 300.200],
+    ["M9", 246.400, 306.200], ["M9", 246.400, 312.200], ["M9", 289.600, 300.200], ["M9", 289.600, 306.200],
+    ["M9", 289.600, 312.200], ["M9", 332.800, 300.200], ["M9", 332.800, 306.200], ["M9", 332.800, 312.200],
+    ["M9", 376.000, 300.200], ["M9", 376.000, 306.200], ["M9", 376.000, 312.200],
+]
+sources.VSS = [
+    ["M9", 372.000, 296.200], ["M9", 372.000, 302.200], ["M9", 372.000, 308.200], ["M9", 328.800, 296.200],
+    ["M9", 328.800, 302.200], ["M9", 328.800, 308.200], ["M9", 285.600, 296.200], ["M9", 285.600, 302.200],
+    ["M9", 285.600, 308.200], ["M9", 242.400, 296.200], ["M9", 242.400, 302.200], ["M9", 242.400, 308.200],
+    ["M9", 199.200, 296.200], ["M9", 199.200, 302.200], ["M9", 199.200, 308.200], ["M9", 156.000, 296.200],
+    ["M9", 156.000, 302.200], ["M9", 156.000, 308.200], ["M9", 112.800, 296.200], ["M9", 112.800, 302.200],
+    ["M9", 112.800, 308.200], ["M9", 69.600, 296.200], ["M9", 69.600, 302.200], ["M9", 69.600, 308.200],
+    ["M9", 372.000, 269.696], ["M9", 372.000, 275.696], ["M9", 372.000, 281.696], ["M9", 328.800, 269.696],
+    ["M9", 328.800, 275.696], ["M9", 328.800, 281.696], ["M9", 285.600, 269.696], ["M9", 285.600, 275.696],
+    ["M9", 285.600, 281.696], ["M9", 242.400, 269.696], ["M9", 242.400, 275.696], ["M9", 242.400, 281.696],
+    ["M9", 199.200, 269.696], ["M9", 199.200, 275.696], ["M9", 199.200, 281.696], ["M9", 156.000, 269.696],
+    ["M9", 156.000, 275.696], ["M9", 156.000, 281.696], ["M9", 112.800, 269.696], ["M9", 112.800, 275.696],
+    ["M9", 112.800, 281.696], ["M9", 69.600, 269.696], ["M9", 69.600, 275.696], ["M9", 69.600, 281.696],
+    ["M9", 372.000, 226.496], ["M9", 372.000, 232.496], ["M9", 372.000, 238.496], ["M9", 328.800, 226.496],
+    ["M9", 328.800, 232.496], ["M9", 328.800, 238.496], ["M9", 285.600, 226.496], ["M9", 285.600, 232.496],
+    ["M9", 285.600, 238.496], ["M9", 242.400, 226.496], ["M9", 242.400, 232.496], ["M9", 242.400, 238.496],
+    ["M9", 199.200, 226.496], ["M9", 199.200, 232.496], ["M9", 199.200, 238.496], ["M9", 156.000, 226.496],
+    ["M9", 156.000, 232.496], ["M9", 156.000, 238.496], ["M9", 112.800, 226.496], ["M9", 112.800, 232.496],
+    ["M9", 112.800, 238.496], ["M9", 69.600, 226.496], ["M9", 69.600, 232.496], ["M9", 69.600, 238.496],
+    ["M9", 372.000, 183.296], ["M9", 372.000, 189.296], ["M9", 372.000, 195.296], ["M9", 328.800, 183.296],
+    ["M9", 328.800, 189.296], ["M9", 328.800, 195.296], ["M9", 285.600, 183.296], ["M9", 285.600, 189.296],
+    ["M9", 285.600, 195.296], ["M9", 242.400, 183.296], ["M9", 242.400, 189.296], ["M9", 242.400, 195.296],
+    ["M9", 199.200, 183.296], ["M9", 199.200, 189.296], ["M9", 199.200, 195.296], ["M9", 156.000, 183.296],
+    ["M9", 156.000, 189.296], ["M9", 156.000, 195.296], ["M9", 112.800, 183.296], ["M9", 112.800, 189.296],
+    ["M9", 112.800, 195.296], ["M9", 69.600, 183.296], ["M9", 69.600, 189.296], ["M9", 69.600, 195.296],
+    ["M9", 26.400, 183.296], ["M9", 26.400, 189.296], ["M9", 26.400, 195.296], ["M9", 372.000, 140.096],
+    ["M9", 372.000, 146.096], ["M9", 372.000, 152.096], ["M9", 328.800, 140.096], ["M9", 328.800, 146.096],
+    ["M9", 328.800, 152.096], ["M9", 285.600, 140.096], ["M9", 285.600, 146.096], ["M9", 285.600, 152.096],
+    ["M9", 242.400, 140.096], ["M9", 242.400, 146.096], ["M9", 242.400, 152.096], ["M9", 199.200, 140.096],
+    ["M9", 199.200, 146.096], ["M9", 199.200, 152.096], ["M9", 156.000, 140.096], ["M9", 156.000, 146.096],
+    ["M9", 156.000, 152.096], ["M9", 112.800, 140.096], ["M9", 112.800, 146.096], ["M9", 112.800, 152.096],
+    ["M9", 69.600, 140.096], ["M9", 69.600, 146.096], ["M9", 69.600, 152.096], ["M9", 26.400, 140.096],
+    ["M9", 26.400, 146.096], ["M9", 26.400, 152.096], ["M9", 372.000, 96.896], ["M9", 372.000, 102.896],
+    ["M9", 372.000, 108.896], ["M9", 328.800, 96.896], ["M9", 328.800, 102.896], ["M9", 328.800, 108.896],
+    ["M9", 285.600, 96.896], ["M9", 285.600, 102.896], ["M9", 285.600, 108.896], ["M9", 242.400, 96.896],
+    ["M9", 242.400, 102.896], ["M9", 242.400, 108.896], ["M9", 199.200, 96.896], ["M9", 199.200, 102.896],
+    ["M9", 199.200, 108.896], ["M9", 156.000, 96.896], ["M9", 156.000, 102.896], ["M9", 156.000, 108.896],
+    ["M9", 112.800, 96.896], ["M9", 112.800, 102.896], ["M9", 112.800, 108.896], ["M9", 69.600, 96.896],
+    ["M9", 69.600, 102.896], ["M9", 69.600, 108.896], ["M9", 26.400, 96.896], ["M9", 26.400, 102.896],
+    ["M9", 26.400, 108.896], ["M9", 372.000, 53.696], ["M9", 372.000, 59.696], ["M9", 372.000, 65.696],
+    ["M9", 328.800, 53.696], ["M9", 328.800, 59.696], ["M9", 328.800, 65.696], ["M9", 285.600, 53.696],
+    ["M9", 285.600, 59.696], ["M9", 285.600, 65.696], ["M9", 242.400, 53.696], ["M9", 242.400, 59.696],
+    ["M9", 242.400, 65.696], ["M9", 199.200, 53.696], ["M9", 199.200, 59.696], ["M9", 199.200, 65.696],
+    ["M9", 156.000, 53.696], ["M9", 156.000, 59.696], ["M9", 156.000, 65.696], ["M9", 112.800, 53.696],
+    ["M9", 112.800, 59.696], ["M9", 112.800, 65.696], ["M9", 69.600, 53.696], ["M9", 69.600, 59.696],
+    ["M9", 69.600, 65.696], ["M9", 26.400, 53.696], ["M9", 26.400, 59.696], ["M9", 26.400, 65.696],
+    ["M9", 372.000, 10.496], ["M9", 372.000, 16.496], ["M9", 372.000, 22.496], ["M9", 328.800, 10.496],
+    ["M9", 328.800, 16.496], ["M9", 328.800, 22.496], ["M9", 285.600, 10.496], ["M9", 285.600, 16.496],
+    ["M9", 285.600, 22.496], ["M9", 242.400, 10.496], ["M9", 242.400, 16.496], ["M9", 242.400, 22.496],
+    ["M9", 199.200, 10.496], ["M9", 199.200, 16.496], ["M9", 199.200, 22.496], ["M9", 156.000, 10.496],
+    ["M9", 156.000, 16.496], ["M9", 156.000, 22.496], ["M9", 112.800, 10.496], ["M9", 112.800, 16.496],
+    ["M9", 112.800, 22.496], ["M9", 69.600, 10.496], ["M9", 69.600, 16.496], ["M9", 69.600, 22.496],
+    ["M9", 26.400, 10.496], ["M9", 26.400, 16.496], ["M9", 26.400, 22.496],
+]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -46,3 +160,74 @@ min = 3.6
 [[goal]]
 figure = "bench_replay_records_per_cycle"
 min = 3.6
+
+# outputs and inputs that the interface fixes or ignores (doc/interface.rst, control port, memory port, pair and
+# spill record formats)
+[[allow]]
+what = "constant_output"
+names = ["ahb_hreadyout", "ahb_hresp"]
+reason = "every AHB transfer completes with no wait state and an OKAY response"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arlen", "m_axi_awlen"]
+reason = "every burst is four beats"
+
+[[allow]]
+what = "constant_output"
+names = [
+    "m_axi_wdata[57]", "m_axi_wdata[58]", "m_axi_wdata[59]", "m_axi_wdata[60]", "m_axi_wdata[61]",
+    "m_axi_wdata[62]", "m_axi_wdata[63]", "m_axi_wdata[121]", "m_axi_wdata[122]", "m_axi_wdata[123]",
+    "m_axi_wdata[124]", "m_axi_wdata[125]", "m_axi_wdata[126]", "m_axi_wdata[127]", "m_axi_wdata[185]",
+    "m_axi_wdata[186]", "m_axi_wdata[187]", "m_axi_wdata[188]", "m_axi_wdata[189]", "m_axi_wdata[190]",
+    "m_axi_wdata[191]", "m_axi_wdata[249]", "m_axi_wdata[250]", "m_axi_wdata[251]", "m_axi_wdata[252]",
+    "m_axi_wdata[253]", "m_axi_wdata[254]", "m_axi_wdata[255]"
+]
+reason = "bits 63:57 of every spill record are zero"
+
+[[allow]]
+what = "unread_input"
+names = [
+    "ahb_haddr[0]", "ahb_haddr[1]", "ahb_haddr[8]", "ahb_haddr[9]", "ahb_haddr[10]", "ahb_haddr[11]",
+    "ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]",
+    "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]",
+    "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]",
+    "ahb_haddr[30]", "ahb_haddr[31]", "ahb_hsize", "ahb_htrans[0]"
+]
+reason = "address bits 7:2 select the register and the others are ignored; every transfer is taken as 32-bit; HTRANS bit 1 tells NONSEQ and SEQ from IDLE and BUSY"
+
+[[allow]]
+what = "unread_input"
+names = [
+    "s_axis_tdata[56]", "s_axis_tdata[57]", "s_axis_tdata[58]", "s_axis_tdata[59]", "s_axis_tdata[60]",
+    "s_axis_tdata[61]", "s_axis_tdata[62]", "s_axis_tdata[63]", "s_axis_tdata[120]", "s_axis_tdata[121]",
+    "s_axis_tdata[122]", "s_axis_tdata[123]", "s_axis_tdata[124]", "s_axis_tdata[125]",
+    "s_axis_tdata[126]", "s_axis_tdata[127]", "s_axis_tdata[184]", "s_axis_tdata[185]",
+    "s_axis_tdata[186]", "s_axis_tdata[187]", "s_axis_tdata[188]", "s_axis_tdata[189]",
+    "s_axis_tdata[190]", "s_axis_tdata[191]", "s_axis_tdata[248]", "s_axis_tdata[249]",
+    "s_axis_tdata[250]", "s_axis_tdata[251]", "s_axis_tdata[252]", "s_axis_tdata[253]",
+    "s_axis_tdata[254]", "s_axis_tdata[255]"
+]
+reason = "bits 63:56 of every pair are reserved and ignored on input"
+
+[[allow]]
+what = "unread_input"
+names = [
+    "m_axi_rdata[57]", "m_axi_rdata[58]", "m_axi_rdata[59]", "m_axi_rdata[60]", "m_axi_rdata[61]",
+    "m_axi_rdata[62]", "m_axi_rdata[63]", "m_axi_rdata[121]", "m_axi_rdata[122]", "m_axi_rdata[123]",
+    "m_axi_rdata[124]", "m_axi_rdata[125]", "m_axi_rdata[126]", "m_axi_rdata[127]", "m_axi_rdata[185]",
+    "m_axi_rdata[186]", "m_axi_rdata[187]", "m_axi_rdata[188]", "m_axi_rdata[189]", "m_axi_rdata[190]",
+    "m_axi_rdata[191]", "m_axi_rdata[249]", "m_axi_rdata[250]", "m_axi_rdata[251]", "m_axi_rdata[252]",
+    "m_axi_rdata[253]", "m_axi_rdata[254]", "m_axi_rdata[255]"
+]
+reason = "bits 63:57 of every spill record read back are zero"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.start_req", "u_registers.snapshot_req", "u_control.start_ack", "u_control.snapshot_ack"]
+reason = "single bits of the four-phase start and snapshot handshakes between hclk and clk, each into a two-flop synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.start_config", "u_control.snapshot"]
+reason = "configuration and snapshot words, held stable by their handshake from before the request until after the acknowledge, each bit into a two-flop synchroniser"
