@@ -408,8 +408,12 @@ took that to 1.5%.
      - 10.3 mV, 1.47% of 0.7 V
 
 These figures come from the layout tool's static analysis at the typical
-corner with a set activity (``make ir-tile``), and are estimates until
-sign-off's workload gives the power.
+corner with a set activity (``make ir-tile``), which takes the platform's
+resistance per length. Sign-off, with the kit's sheet resistances, its own
+workload and the same feed points, reads 53.7 mV (7.7%) on VDD and 63.5 mV
+(9.1%) on VSS at the lanes' centres, so the grid above the lanes does not
+meet the tile's 2.0% yet. The estimate must be brought to sign-off's
+resistances before the grid is sized again.
 
 Clock tree
 ----------

@@ -236,6 +236,16 @@ windows::
   fail rule/M3.S.6: 62 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (286.66, 176.22) ...
   fail rule/M7.W.2: 73 of 'Max. horizontal width of M7 : 640nm' at (296.40, 164.40) ...
 
+ir failed far above the flow's estimate::
+
+  fail drop/VDD: 7.678 % (at most 2), 53.7 mV at g_lane[5].u_lane (180.816, 106.591)
+  fail drop/VSS: 9.0666 % (at most 2), 63.5 mV at g_lane[2].u_lane (264.144, 257.447)
+
+The flow's analysis takes the platform's resistance per length, sign-off
+the kit's sheet resistances (0.4 ohm a square on M9), and the two differ by
+about five times on this grid. The grid above the lanes has to be sized
+again against sign-off's figures.
+
 The M7 straps of 1.088 um, widened for the drop, are over the deck's
 largest M7 width. Straps of 0.544 um every 5.4 um carry the same copper and
 are the fix, still to be built and analysed for drop. The M3 markers lie
