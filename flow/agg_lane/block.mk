@@ -26,7 +26,8 @@ route-lane: $(LANE)/5_route.odb
 final-lane: $(LANE)/6_final.odb
 gds-lane: $(LANE)/final.gds
 sdc-lane: $(LANE)/sdc_check.log
-views-lane: $(LANE)/views/agg_lane_slow.lib $(LANE)/views/agg_lane_fast.lib $(LANE)/views/agg_lane.lef
+views-lane: $(LANE)/views/agg_lane_slow.lib $(LANE)/views/agg_lane_fast.lib $(LANE)/views/agg_lane_typical.lib \
+    $(LANE)/views/agg_lane.lef
 
 image-lane: doc/images/agg_lane_placed.png doc/images/agg_lane.png
 
