@@ -199,6 +199,10 @@ covered by the floorplan check and by the run records in ``runs/``.
        queue did not cover the grant round trip, and a lane copied its
        next burst only after the previous one had left.
      - high
-     - The write queue holds the round trip plus one burst. The lane
-       copies its next burst into the slots already sent.
-     - ``spill1``: the spill rate against the bound.
+     - The write queue holds the round trip plus one burst, which lets
+       the write path alone reach one beat per cycle. The rate is still
+       short: ``spill1`` fills every staging partition of a lane in the
+       same cycles, and an earlier copy of the next burst did not help.
+       Open, with its figure in the sign-off goals.
+     - ``spill1``: the spill rate against the bound (goal
+       ``bench_spill_records_per_cycle``).
