@@ -8,7 +8,9 @@ module agg_tile #(
 
     input  wire         scan_en,
     input  wire         test_mode,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [7:0]   scan_in,
+    /* verilator lint_on UNUSEDSIGNAL */
     output wire [7:0]   scan_out,
 
     input  wire         s_axis_tvalid,
@@ -485,7 +487,10 @@ module agg_tile #(
     wire [8*(LANES+1)-1:0] scan_chain;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    assign scan_chain[7:0] = scan_in;
+    // chain 7 of the ports holds the hclk flops alone, so lane chain 7
+    // follows lane chain 6 and no chain mixes clocks
+    assign scan_chain[6:0] = scan_in[6:0];
+    assign scan_chain[7]   = scan_chain[8*LANES + 6];
 
     genvar l;
     generate

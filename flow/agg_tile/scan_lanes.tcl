@@ -96,34 +96,41 @@ if {![llength $fabric_spine]} {
     exit 1
 }
 
-# lane chains from the RTL: first lane input and last lane output
-set lane_heads {}
+# lane chains from the RTL: first lane input and last lane output. The RTL
+# already strings lane chain 7 behind lane chain 6, so that chain goes on
+# from the last lane's scan_out[6] into the first lane's scan_in[7].
+proc follow_lanes {entry index master} {
+    set lanes 0
+    set net NULL
+    while {$entry ne "NULL" && $lanes < 16} {
+        set tail [[$entry getInst] findITerm "scan_out\[$index\]"]
+        set net [pin_net $tail]
+        set entry [load_on $net $master "scan_in\[$index\]"]
+        incr lanes
+    }
+    return [list $net $lanes]
+}
+
 set lane_tails {}
-for {set index 0} {$index < $chain_count} {incr index} {
-    set net [port_net "scan_in\[$index\]"]
-    set head [load_on $net $lane_master "scan_in\[$index\]"]
+for {set index 0} {$index < $fabric_chain} {incr index} {
+    set head [load_on [port_net "scan_in\[$index\]"] $lane_master "scan_in\[$index\]"]
     if {$head eq "NULL"} {
         puts "error: scan_in\[$index\] reaches no lane"
         exit 1
     }
-    set lanes 0
-    set entry $head
-    while {$entry ne "NULL" && $lanes < 16} {
-        set tail [[$entry getInst] findITerm "scan_out\[$index\]"]
-        set net [pin_net $tail]
-        set entry [load_on $net $lane_master "scan_in\[$index\]"]
-        incr lanes
+    lassign [follow_lanes $head $index $lane_master] net lanes
+    if {$index == $fabric_chain - 1} {
+        set moved [load_on $net $lane_master "scan_in\[$fabric_chain\]"]
+        if {$moved eq "NULL"} {
+            puts "error: lane chain $fabric_chain does not follow lane chain $index"
+            exit 1
+        }
+        lassign [follow_lanes $moved $fabric_chain $lane_master] net more
+        incr lanes $more
     }
-    lappend lane_heads $head
     lappend lane_tails $net
-    puts "scan: lane chain $index through $lanes lanes"
+    puts "scan: lane chain $index through $lanes lane segments"
 }
-
-# lane chain 7 behind lane chain 6
-set moved [lindex $lane_heads $fabric_chain]
-$moved disconnect
-$moved connect [lindex $lane_tails [expr {$fabric_chain - 1}]]
-lset lane_tails [expr {$fabric_chain - 1}] [lindex $lane_tails $fabric_chain]
 
 # clk chains: lanes, then a spine chain
 for {set index 0} {$index < $fabric_chain} {incr index} {
