@@ -206,7 +206,8 @@ not ports.
      -
    * - ``m_axi_bid[7:0]``
      - in
-     -
+     - Bits 6:0 name the lane and region of the burst. Bit 7 is ignored,
+       because the tile drives ID bit 7 as 0.
    * - ``m_axi_bresp[1:0]``
      - in
      - Any value other than OKAY (0) is an error.
@@ -227,10 +228,13 @@ not ports.
      -
    * - ``m_axi_rid[7:0]``
      - in
-     -
+     - Bits 6:4 name the lane that the beat goes to. Bits 3:0 are ignored,
+       because a lane has one region's reads outstanding at a time, and bit
+       7 is ignored because the tile drives ID bit 7 as 0.
    * - ``m_axi_rdata[255:0]``
      - in
-     -
+     - Record slot i in bits ``[64*i+63 : 64*i]``. Bits 63:57 and 55:40 of
+       each record are ignored (see the record format below).
    * - ``m_axi_rresp[1:0]``
      - in
      - Any value other than OKAY is an error.
@@ -244,7 +248,10 @@ so reads with one ID return in order as AXI4 requires.
 
 Spill record format, 64 bits: bit 56 is the record's valid bit, bits 63:57
 are zero, and bits 55:0 are the pair. A burst that is flushed before it is
-full is padded with records whose valid bit is 0.
+full is padded with records whose valid bit is 0. Only pairs whose group
+lies in the GROUP_BASE block are spilled, so the upper 16 bits of a
+record's group (bits 55:40) equal GROUP_BASE. On replay the tile takes
+GROUP_BASE in their place and ignores those bits.
 
 Spill addresses. Each lane owns 16 regions: regions 0 to 7 hold the
 level-1 partitions and regions 8 to 15 the level-2 partitions of the
@@ -288,7 +295,7 @@ wait state and an OKAY response: ``ahb_hreadyout`` is always 1 and
        32-bit.
    * - ``ahb_hwdata[31:0]``
      - in
-     -
+     - Bits 31:28 are ignored, because no register has them.
    * - ``ahb_hready``
      - in
      -

@@ -161,6 +161,15 @@ min = 3.6
 figure = "bench_replay_records_per_cycle"
 min = 3.6
 
+# the same bound with an input long enough that the staging buffers no longer fill during the measurement
+[[goal]]
+figure = "bench_spill_sustained_records_per_cycle"
+min = 3.6
+
+[[goal]]
+figure = "bench_spill_random_records_per_cycle"
+min = 3.6
+
 # outputs and inputs that the interface fixes or ignores (doc/interface.rst, control port, memory port, pair and
 # spill record formats)
 [[allow]]
@@ -221,6 +230,43 @@ names = [
     "m_axi_rdata[253]", "m_axi_rdata[254]", "m_axi_rdata[255]"
 ]
 reason = "bits 63:57 of every spill record read back are zero"
+
+[[allow]]
+what = "unread_input"
+names = [
+    "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"
+]
+reason = "no register has bits 31:28"
+
+[[allow]]
+what = "unread_input"
+names = [
+    "m_axi_bid[7]", "m_axi_rid[7]", "m_axi_rid[0]", "m_axi_rid[1]", "m_axi_rid[2]",
+    "m_axi_rid[3]"
+]
+reason = "the tile drives ID bit 7 as 0, and a lane has one region's reads outstanding at a time, so read data need only the lane bits of the ID"
+
+[[allow]]
+what = "unread_input"
+names = [
+    "m_axi_rdata[40]", "m_axi_rdata[41]", "m_axi_rdata[42]", "m_axi_rdata[43]",
+    "m_axi_rdata[44]", "m_axi_rdata[45]", "m_axi_rdata[46]", "m_axi_rdata[47]",
+    "m_axi_rdata[48]", "m_axi_rdata[49]", "m_axi_rdata[50]", "m_axi_rdata[51]",
+    "m_axi_rdata[52]", "m_axi_rdata[53]", "m_axi_rdata[54]", "m_axi_rdata[55]",
+    "m_axi_rdata[104]", "m_axi_rdata[105]", "m_axi_rdata[106]", "m_axi_rdata[107]",
+    "m_axi_rdata[108]", "m_axi_rdata[109]", "m_axi_rdata[110]", "m_axi_rdata[111]",
+    "m_axi_rdata[112]", "m_axi_rdata[113]", "m_axi_rdata[114]", "m_axi_rdata[115]",
+    "m_axi_rdata[116]", "m_axi_rdata[117]", "m_axi_rdata[118]", "m_axi_rdata[119]",
+    "m_axi_rdata[168]", "m_axi_rdata[169]", "m_axi_rdata[170]", "m_axi_rdata[171]",
+    "m_axi_rdata[172]", "m_axi_rdata[173]", "m_axi_rdata[174]", "m_axi_rdata[175]",
+    "m_axi_rdata[176]", "m_axi_rdata[177]", "m_axi_rdata[178]", "m_axi_rdata[179]",
+    "m_axi_rdata[180]", "m_axi_rdata[181]", "m_axi_rdata[182]", "m_axi_rdata[183]",
+    "m_axi_rdata[232]", "m_axi_rdata[233]", "m_axi_rdata[234]", "m_axi_rdata[235]",
+    "m_axi_rdata[236]", "m_axi_rdata[237]", "m_axi_rdata[238]", "m_axi_rdata[239]",
+    "m_axi_rdata[240]", "m_axi_rdata[241]", "m_axi_rdata[242]", "m_axi_rdata[243]",
+    "m_axi_rdata[244]", "m_axi_rdata[245]", "m_axi_rdata[246]", "m_axi_rdata[247]"
+]
+reason = "only pairs in the GROUP_BASE block are spilled, so bits 55:40 of every record read back equal GROUP_BASE, which the tile takes in their place"
 
 [[crossing]]
 scheme = "synchroniser"
