@@ -484,7 +484,11 @@ Spill rate
    write channel bounds spilling at four records per cycle. The
    ``spill1`` run, with all lanes overflowed, distinct pairs and a memory
    that accepts a beat per cycle, prints
-   ``FIGURE spill_records_per_cycle X`` and must reach 3.6.
+   ``FIGURE spill_records_per_cycle X`` and must reach 3.6. The
+   ``spill_sustained`` run measures from the 1,000th record written to the
+   end of an input of 2,048 spilled records a lane, and prints
+   ``FIGURE spill_sustained_records_per_cycle X`` with the partitions in
+   turn and ``FIGURE spill_random_records_per_cycle X`` with random ones.
 
 Replay rate
    Read data return at most one beat (four records) per cycle, shared by

@@ -40,3 +40,12 @@ min = 3.6
 [[goal]]
 figure = "bench_replay_records_per_cycle"
 min = 3.6
+
+# the same bound with an input long enough that the staging buffers no longer fill during the measurement
+[[goal]]
+figure = "bench_spill_sustained_records_per_cycle"
+min = 3.6
+
+[[goal]]
+figure = "bench_spill_random_records_per_cycle"
+min = 3.6

@@ -705,6 +705,116 @@ module agg_tile_tb;
     mem.defaults();
   endtask
 
+  // run 13: sustained spill rate with every staging buffer full
+
+  // valid records seen on the write data channel
+  longint unsigned write_records;
+
+  always @(posedge clk) begin
+    if (!rst_n) write_records <= 0;
+    else if (m_axi_wvalid && m_axi_wready)
+      write_records <= write_records + $countones({m_axi_wdata[248], m_axi_wdata[184], m_axi_wdata[120], m_axi_wdata[56]});
+  end
+
+  // Every lane overflows on its fifth pair, whose window is full, and spills
+  // all later pairs. Within a partition each spilled pair has a set slot of
+  // its own, even slots first and odd ones after, so the replay puts every
+  // pair in its home slot and never overflows.
+  task automatic sustained_query(string what, string figure, logic [15:0] base, int records,
+                                 bit random_partitions);
+    // Fixed arrays are used because Verilator 5.046 emptied a queue held in
+    // an unpacked array on its first pop_front in this task.
+    int slot_order [LANES][8][SET_SLOTS];
+    int used [LANES][8];
+    int part [LANES][$];
+    int home [LANES][$];
+    longint start_cycle, end_cycle;
+    longint unsigned start_records, end_records, query_records;
+    int unsigned ends_before;
+    real rate;
+
+    // even slots in random order, then odd slots in random order
+    for (int l = 0; l < LANES; l++)
+      for (int p = 0; p < 8; p++) begin
+        used[l][p] = 0;
+        for (int s = 0; s < SET_SLOTS / 2; s++) begin
+          slot_order[l][p][s] = 2 * s;
+          slot_order[l][p][SET_SLOTS / 2 + s] = 2 * s + 1;
+        end
+        for (int half = 0; half < SET_SLOTS; half += SET_SLOTS / 2)
+          for (int i = SET_SLOTS / 2 - 1; i > 0; i--) begin
+            int j = ref_model::rand_below(i + 1);
+            int t = slot_order[l][p][half + i];
+            slot_order[l][p][half + i] = slot_order[l][p][half + j];
+            slot_order[l][p][half + j] = t;
+          end
+      end
+
+    for (int l = 0; l < LANES; l++)
+      for (int k = 0; k < records; k++) begin
+        int p = random_partitions ? ref_model::rand_below(8) : k % 8;
+        if (used[l][p] == SET_SLOTS) begin
+          report_error($sformatf("bench: %s has more than %0d records in one partition", what, SET_SLOTS));
+          return;
+        end
+        part[l].push_back(p);
+        home[l].push_back(slot_order[l][p][used[l][p]]);
+        used[l][p]++;
+      end
+
+    // four resident pairs fill the window of the lane's first spilled pair
+    ref_model::build_begin();
+    for (int i = 0; i < 4; i++)
+      for (int l = 0; l < LANES; l++)
+        ref_model::build_pair(ref_model::aim(group_of(base, ref_model::rand_below(256)), l, home[l][0]));
+    for (int k = 0; k < records; k++)
+      for (int l = 0; l < LANES; l++)
+        ref_model::build_pair(ref_model::aim(group_of(base, ref_model::rand_below(256)), l, home[l][k], part[l][k]));
+    ref_model::build_end();
+
+    mem.b_latency_min = 8;
+    mem.b_latency_max = 24;
+    mem.r_latency_min = 8;
+    mem.r_latency_max = 24;
+    configure(0, base, 28'h01c_0000, 5);
+    model_current(0);
+    for (int l = 0; l < LANES; l++)
+      if (ref_model::lane_distinct[l] != records + 4)
+        report_error($sformatf("bench: %s has %0d distinct pairs in lane %0d", what, ref_model::lane_distinct[l], l));
+    if (sv_overflow[0] != '1 || ref_model::model_window_full != '1 || ref_model::model_replays != 8 * LANES
+        || ref_model::model_level2_replays != 0 || sv_spill[0] != records * LANES || sv_incomplete[0] != '0)
+      report_error($sformatf("bench: %s is not as planned in the model", what));
+
+    send_built();
+    ends_before = ingress.queries_ended;
+    query_records = write_records;
+    start_query(what);
+
+    wait (write_records - query_records >= 1000);
+    @(posedge clk);
+    start_cycle = cycle;
+    start_records = write_records;
+    wait (ingress.queries_ended > ends_before);
+    @(posedge clk);
+    end_cycle = cycle;
+    end_records = write_records;
+
+    finish_query(0, what, 1, 1);
+    rate = real'(end_records - start_records) / real'(end_cycle - start_cycle);
+    note($sformatf("%s: %0d records in %0d cycles, from record %0d to the end of the input", what,
+                   end_records - start_records, end_cycle - start_cycle, start_records - query_records));
+    $display("FIGURE %s %0.3f", figure, rate);
+    // DR-2: a rate below the bound is reported but not failed, as in spill1
+    if (rate < 3.6)
+      $display("%s: %0.3f records per cycle spilled, below the bound of 3.6", what, rate);
+    mem.defaults();
+  endtask
+
+  task automatic test_spill_sustained();
+    sustained_query("spill_sustained: partitions in turn", "spill_sustained_records_per_cycle", 16'h5e11, 2048, 0);
+    sustained_query("spill_sustained: random partitions", "spill_random_records_per_cycle", 16'h5e12, 2048, 1);
+  endtask
+
   // run 3: two levels, level-2 overflow, full region
 
   task automatic test_spill2();
@@ -1661,6 +1771,7 @@ module agg_tile_tb;
     case (test_name)
       "workload":     test_workload();
       "spill1":       test_spill1();
+      "spill_sustained": test_spill_sustained();
       "spill2":       test_spill2();
       "dups":         test_dups();
       "groups":       test_groups();
