@@ -28,16 +28,29 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set fabric [at_mean_arrival hclk]
 
+# The layout tool and sign-off pick different reference registers near the mean arrival, and on one layout sign-off's
+# was 47 ps later at the slow corner and 43 ps later at the fast one. Layout stages therefore repair the port paths
+# against stricter budgets of their own (port_setup_margin and port_hold_margin in the flow's setup), which sign-off
+# never sets.
+set ::port_setup_extra 0
+set ::port_hold_floor 0
+if {[info exists ::flow_port_setup_margin]} {
+    set ::port_setup_extra $::flow_port_setup_margin
+}
+if {[info exists ::flow_port_hold_margin]} {
+    set ::port_hold_floor [expr {-$::flow_port_hold_margin}]
+}
+
 proc set_port_budget {reference budget ports} {
     set inputs [get_ports -quiet -filter "direction == input" $ports]
     set outputs [get_ports -quiet -filter "direction == output" $ports]
     if {[llength $inputs]} {
-        set_input_delay {*}$reference -max $budget $inputs
-        set_input_delay {*}$reference -min 0 $inputs
+        set_input_delay {*}$reference -max [expr {$budget + $::port_setup_extra}] $inputs
+        set_input_delay {*}$reference -min $::port_hold_floor $inputs
     }
     if {[llength $outputs]} {
-        set_output_delay {*}$reference -max $budget $outputs
-        set_output_delay {*}$reference -min 0 $outputs
+        set_output_delay {*}$reference -max [expr {$budget + $::port_setup_extra}] $outputs
+        set_output_delay {*}$reference -min $::port_hold_floor $outputs
     }
 }
 

@@ -7,6 +7,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", required=True)
     parser.add_argument("--layers", nargs="+", required=True)
+    parser.add_argument("--supply-piece", type=float, default=0.0)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -37,9 +38,45 @@ def main():
                 line = rect.group(1) + " ".join(f"{v:g}" for v in box) + rect.group(6)
         lines.append(line)
 
+    text = text[:start] + "\n".join(lines) + text[end:]
+    if args.supply_piece > 0:
+        text, pieces = split_supply(text, args.supply_piece)
+        print(f"supply straps given as {pieces} pieces of at most {args.supply_piece:g} um")
+
     with open(args.out, "w") as out:
-        out.write(text[:start] + "\n".join(lines) + text[end:])
+        out.write(text)
     print(f"wrote {args.out}: {clipped} obstructions on {' '.join(args.layers)} clipped to {width:g} x {height:g} um")
+
+
+# The drop analysis draws a block's current at the centre of each of its supply pin shapes. A strap given as one shape
+# then takes the whole current at its middle, so each strap is given as abutting pieces along its length instead.
+def split_supply(text, piece):
+    pin = None
+    pieces = 0
+    lines = []
+    for line in text.split("\n"):
+        match = re.match(r"\s*PIN\s+(\S+)", line)
+        if match:
+            pin = match.group(1)
+        elif re.match(r"\s*END\s+(VDD|VSS)\s*$", line):
+            pin = None
+        rect = re.match(r"(\s*RECT\s+)([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*;", line)
+        if rect and pin in ("VDD", "VSS"):
+            x0, y0, x1, y1 = (float(rect.group(i)) for i in range(2, 6))
+            vertical = y1 - y0 >= x1 - x0
+            length = (y1 - y0) if vertical else (x1 - x0)
+            count = max(1, int(-(-length // piece)))
+            for index in range(count):
+                low = (y0 if vertical else x0) + length * index / count
+                high = (y0 if vertical else x0) + length * (index + 1) / count
+                box = (x0, low, x1, high) if vertical else (low, y0, high, y1)
+                lines.append(rect.group(1) + " ".join(f"{v:.3f}" for v in box) + " ;")
+            pieces += count
+            continue
+        lines.append(line)
+    if not pieces:
+        sys.exit("error: no supply pin shapes to split")
+    return "\n".join(lines), pieces
 
 
 main()

@@ -29,14 +29,14 @@ set south_pin_limit_um 140.0
 
 # power
 set strap_pitch_um 10.8
-# the lanes draw about 57 mW each through M6 and M7, which at 0.288 um every 10.8 um and 0.544 um every 21.6 um
-# dropped 5% of the supply
+# The lanes draw about 57 mW each, 5.5 W/mm2, through M6 and M7. M7 straps are at most 0.64 um wide, and M8 and M9
+# straps 2 um, so the grid over the lanes gets more straps rather than wider ones.
 set m6_strap_width_um 0.576
 set m6_strap_pitch_um 5.4
-set m7_strap_width_um 1.088
-set m7_strap_pitch_um 10.8
+set m7_strap_width_um 0.544
+set m7_strap_pitch_um 5.4
 set mesh_width_um 2.0
-set mesh_pitch_um 21.6
+set mesh_pitch_um 10.8
 
 # placement
 set port_buffer BUFx4_ASAP7_75t_L
@@ -60,8 +60,10 @@ set clock_max_skew 20
 set setup_margin 20
 set hold_margin 12
 set eco_setup_margin 5
-# sign-off read port hold paths up to 12 ps worse than the flow at the fast corner
-set eco_hold_margin 20
+set eco_hold_margin 5
+# port paths, against the reference register that sign-off picks (constraints/agg_tile_common.sdc)
+set port_setup_margin 50
+set port_hold_margin 20
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 
 # drop estimate

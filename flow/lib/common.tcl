@@ -41,6 +41,11 @@ proc read_constraints {{sdc ""}} {
     # scan enable and test mode stay open in the layout, so that shift paths are repaired for hold too. Their setup
     # paths are left to sign-off, which holds them by case analysis in each mode.
     set ::flow_scan_free 1
+    foreach margin {port_setup_margin port_hold_margin} {
+        if {[info exists ::$margin]} {
+            set ::flow_$margin [set ::$margin]
+        }
+    }
     read_sdc $sdc
     set_false_path -setup -from [get_ports {scan_en test_mode}]
     source $::env(PLATFORM_DIR)/setRC.tcl
