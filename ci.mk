@@ -3,6 +3,8 @@
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
+# make signoff SIGNOFF_RUN_FLAGS=--record renews runs/signoff.csv
+SIGNOFF_RUN_FLAGS ?=
 CI_FUNCTION_CHECKS ?= lock,design,bench,goals,coverage,mutants
 
 .PHONY: ci ci-function ci-layout ci-early
@@ -29,8 +31,8 @@ SIGNOFF_OWN_CHECKS := flat-timing check-targets check-targets-bad check-latency 
 signoff:
 	$(MAKE) lane tile
 	@status=0; \
-	$(SIGNOFF) run signoff/agg_lane.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/agg_lane || status=1; \
-	$(SIGNOFF) run signoff/agg_tile.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/agg_tile || status=1; \
+	$(SIGNOFF) run signoff/agg_lane.toml $(SIGNOFF_RUN_FLAGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/agg_lane || status=1; \
+	$(SIGNOFF) run signoff/agg_tile.toml $(SIGNOFF_RUN_FLAGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/agg_tile || status=1; \
 	for check in $(SIGNOFF_OWN_CHECKS); do $(MAKE) $$check || { echo "failed: $$check"; status=1; }; done; \
 	exit $$status
 

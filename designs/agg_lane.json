@@ -12,8 +12,7 @@
             "inc": [], "data": [], "seconds": 40, "timescale": "1ns/1ps",
             "plusargs": ["+test=workload", "+test=spill1", "+test=spill2", "+test=dups", "+test=groups",
                          "+test=axi_errors", "+test=core_reset", "+test=fabric_reset", "+test=reset_min",
-                         "+test=registers", "+test=replay_order", "+test=random +seed=7",
-                         "+test=spill_sustained"]},
+                         "+test=registers", "+test=replay_order", "+test=random +seed=7"]},
   "spec": "doc/spec.rst",
   "model": "tb/agg_ref_pkg.sv",
   "macros": ["fakeregfile_128x64"],

@@ -198,19 +198,24 @@ Spill and replay
 ----------------
 
 A spilled pair is written to the level-1 partition that its hash gives
-(regions 0 to 7). The lane collects 16 records of one partition in its
-staging buffer (8 partitions of 16 records) and copies them, one record
-per cycle, into its burst buffer. It then offers them as one burst with
-``spill_req``. On ``ctl_spill_grant`` the lane sends four beats in
-consecutive cycles. Records keep the order in which they were spilled, and
-each region's bursts are numbered from 0 in the order in which they are
-offered. At the end of the stream phase every partly filled partition is
-sent in partition order, padded with invalid records. SPILL_RECORDS counts
-valid records written, at both levels.
+(regions 0 to 7). The lane's staging buffer holds 128 records in rows
+that the partitions share. A spilled record takes any free row and is
+linked behind the last record of its partition. Whenever a partition
+holds 16 or more records, the lane copies its oldest 16, one record per
+cycle, into its burst buffer and frees each row as it is read. It then
+offers them as one burst with ``spill_req``. On ``ctl_spill_grant`` the
+lane sends four beats in consecutive cycles. Records keep the order in
+which they were spilled, and each region's bursts are numbered from 0 in
+the order in which they are offered. At the end of the stream phase every
+partition that still holds records is sent in partition order, 16 records
+at a time, and a last burst of fewer records is padded with invalid ones.
+SPILL_RECORDS counts valid records written, at both levels.
 
-A spill that finds the staging partition full and the burst buffer busy
-stalls the lane. The lane's queue then fills and the spine withholds
-``s_axis_tready``, so no pair is lost.
+A spill that finds the staging buffer full stalls the lane. The lane's
+queue then fills and the spine withholds ``s_axis_tready``, so no pair is
+lost. A pair leaves the queue only when a row is free for it and for every
+pair ahead of it in the probe pipeline. Because 128 rows are shared by 8
+partitions, a full buffer always holds a whole burst and drains.
 
 Replay of a level-1 partition starts a new generation, reads back every
 stored burst of the region in burst order and passes its valid records
@@ -484,11 +489,14 @@ Spill rate
    write channel bounds spilling at four records per cycle. The
    ``spill1`` run, with all lanes overflowed, distinct pairs and a memory
    that accepts a beat per cycle, prints
-   ``FIGURE spill_records_per_cycle X`` and must reach 3.6. The
-   ``spill_sustained`` run measures from the 1,000th record written to the
-   end of an input of 2,048 spilled records a lane, and prints
+   ``FIGURE spill_records_per_cycle X`` and must reach 3.6. Its window
+   includes the filling of the staging buffers, 128 records a lane, in
+   which no burst is ready. The ``spill_sustained`` run, which the bench
+   starts after ``spill1``, measures from the 1,000th record written to
+   the end of an input of 2,048 spilled records a lane. It prints
    ``FIGURE spill_sustained_records_per_cycle X`` with the partitions in
-   turn and ``FIGURE spill_random_records_per_cycle X`` with random ones.
+   turn and ``FIGURE spill_random_records_per_cycle X`` with random ones,
+   and both must reach 3.6.
 
 Replay rate
    Read data return at most one beat (four records) per cycle, shared by

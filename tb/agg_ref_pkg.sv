@@ -269,6 +269,10 @@ package agg_ref_pkg;
     static int unsigned model_replays;
     static int unsigned model_level2_replays;
     static int unsigned lane_stream_pairs [LANES];
+    // level-1 replays of a lane that overflowed, and the level-2 regions
+    // each of them replayed
+    static int unsigned lane_level2_sequences [LANES];
+    static logic [7:0]  level2_regions [LANES][8];
 
     // flat queues with a partition tag beside each pair
     static pair_t stream_pairs [$];
@@ -355,6 +359,7 @@ package agg_ref_pkg;
         if (!run_phase(lane, 1)) continue;
         level2_pairs = phase_out;
         level2_part = phase_out_part;
+        lane_level2_sequences[lane]++;
         for (int q = 0; q < 8; q++) begin
           phase_in.delete();
           foreach (level2_pairs[i]) if (level2_part[i] == q) phase_in.push_back(level2_pairs[i]);
@@ -363,6 +368,7 @@ package agg_ref_pkg;
           while (phase_in.size() > kept) void'(phase_in.pop_back());
           model_spill_records += kept;
           model_level2_replays++;
+          level2_regions[lane][lane_level2_sequences[lane] - 1][q] = 1'b1;
           if (run_phase(lane, 1)) begin
             model_level2_overflow = 1;
             model_lane_incomplete[lane] = 1;
@@ -390,6 +396,8 @@ package agg_ref_pkg;
       for (int l = 0; l < LANES; l++) begin
         lane_distinct[l] = 0;
         lane_stream_pairs[l] = 0;
+        lane_level2_sequences[l] = 0;
+        for (int i = 0; i < 8; i++) level2_regions[l][i] = '0;
       end
       exp_pairs_in = 0;
       exp_out_of_block = 0;

@@ -859,6 +859,74 @@ module agg_tile_tb;
     small_query("spill2: clean query after losses");
   endtask
 
+  // run 14: two lanes each replay level 2 after more than one level-1
+  // partition in one query
+
+  task automatic test_level2_twice();
+    logic [15:0] base = 16'h2c2c;
+    int threshold = 16;
+    // lane 0 always takes part because the lane partition's bench checks
+    // that instance
+    int lane_a = 0;
+    int lane_b = 1 + ref_model::rand_below(LANES - 1);
+    logic [LANES-1:0] planned = (LANES'(1) << lane_a) | (LANES'(1) << lane_b);
+    pair_t spilled [$];
+
+    ref_model::fresh_clear();
+    ref_model::build_begin();
+
+    // resident pairs up to THRESHOLD, a few in every other lane
+    for (int k = 0; k < threshold; k++) begin
+      ref_model::build_pair(ref_model::fresh_pair(group_of(base, ref_model::rand_below(256)), lane_a));
+      ref_model::build_pair(ref_model::fresh_pair(group_of(base, ref_model::rand_below(256)), lane_b));
+    end
+    for (int l = 0; l < LANES; l++)
+      if (l != lane_a && l != lane_b)
+        for (int k = 0; k < 3; k++) ref_model::build_pair(ref_model::fresh_pair(group_of(base, ref_model::rand_below(256)), l));
+
+    // Each sequence reuses level-2 partitions of the one before, so a
+    // burst count left over from the earlier sequence replays its pairs
+    // a second time.
+    for (int k = 0; k < 40; k++) begin
+      spilled.push_back(ref_model::fresh_pair(group_of(base, ref_model::rand_below(256)), lane_a, 0, k % 4));
+      spilled.push_back(ref_model::fresh_pair(group_of(base, ref_model::rand_below(256)), lane_a, 1, k % 6));
+      spilled.push_back(ref_model::fresh_pair(group_of(base, ref_model::rand_below(256)), lane_a, 5, 2 + k % 5));
+      if (k < 36)
+        spilled.push_back(ref_model::fresh_pair(group_of(base, ref_model::rand_below(256)), lane_b, 3, k % 8));
+      if (k < 30)
+        spilled.push_back(ref_model::fresh_pair(group_of(base, ref_model::rand_below(256)), lane_b, 6, 7 - k % 3));
+    end
+    foreach (spilled[i]) ref_model::build_pair(spilled[i]);
+
+    // copies well behind the originals, so the filter passes them
+    foreach (spilled[i]) if (i % 7 == 3) ref_model::build_pair(spilled[i]);
+    ref_model::build_end();
+
+    configure(threshold, base, 28'(ref_model::rand32()), 4);
+    model_current(0);
+    if (ref_model::lane_level2_sequences[lane_a] != 3 || ref_model::lane_level2_sequences[lane_b] != 2
+        || sv_overflow[0] != planned || sv_incomplete[0] != '0 || sv_level2[0] || sv_full[0])
+      report_error($sformatf("bench: level2_twice is not as planned in the model (%0d and %0d level-2 sequences)",
+                             ref_model::lane_level2_sequences[lane_a], ref_model::lane_level2_sequences[lane_b]));
+    for (int i = 0; i < 3; i++) begin
+      logic [7:0] regions = ref_model::level2_regions[lane_a][i];
+      if ($countones(regions) < 3 || (i > 0 && (regions & ref_model::level2_regions[lane_a][i - 1]) == '0))
+        report_error($sformatf("bench: level2_twice sequence %0d of lane %0d replays level-2 regions %b",
+                               i, lane_a, regions));
+    end
+    if ((ref_model::level2_regions[lane_b][0] & ref_model::level2_regions[lane_b][1]) == '0)
+      report_error($sformatf("bench: level2_twice sequences of lane %0d share no level-2 region", lane_b));
+    note($sformatf("level2_twice: lanes %0d and %0d, %0d level-1 and %0d level-2 replays in the model",
+                   lane_a, lane_b, ref_model::model_replays, ref_model::model_level2_replays));
+
+    send_built();
+    start_query("level2_twice");
+    finish_query(0, "level2_twice", 1, 1);
+
+    // nothing carries into the next query
+    small_query("level2_twice: clean query after");
+  endtask
+
   // run 5: group slots and the group block
 
   // DR-1
@@ -1768,11 +1836,14 @@ module agg_tile_tb;
     both_resets(RST_MIN_CYCLES, HRST_MIN_CYCLES);
     wait_ready("start-up");
 
+    // sign-off takes at most 12 runs, so the sustained spill run follows
+    // spill1 and the two-sequence level-2 run follows spill2
     case (test_name)
       "workload":     test_workload();
-      "spill1":       test_spill1();
+      "spill1":       begin test_spill1(); test_spill_sustained(); end
       "spill_sustained": test_spill_sustained();
-      "spill2":       test_spill2();
+      "spill2":       begin test_spill2(); test_level2_twice(); end
+      "level2_twice": test_level2_twice();
       "dups":         test_dups();
       "groups":       test_groups();
       "axi_errors":   test_axi_errors();

@@ -199,8 +199,6 @@ module agg_lane (
 
   // probe pipeline and set banks
   wire        release_valid;
-  wire [2:0]  release_partition;
-  wire [4:0]  release_amount;
   wire        lookup_valid;
   wire [7:0]  lookup_group;
   wire        insert_valid;
@@ -224,8 +222,6 @@ module agg_lane (
     .phase_start       (phase_start),
     .threshold         (threshold),
     .release_valid     (release_valid),
-    .release_partition (release_partition),
-    .release_amount    (release_amount),
     .clear_active      (clear_active),
     .clear_row         (clear_row),
     .clear_set         (clear_set),
@@ -282,8 +278,6 @@ module agg_lane (
     .region_bursts     (region_bursts),
     .idle              (spill_idle),
     .release_valid     (release_valid),
-    .release_partition (release_partition),
-    .release_amount    (release_amount),
     .partition_full    (partition_full),
     .grant             (grant_in),
     .spill_req         (spill_req),

@@ -15,8 +15,6 @@ module agg_lane_probe (
   input  wire [9:0]   threshold,
 
   input  wire         release_valid,
-  input  wire [2:0]   release_partition,
-  input  wire [4:0]   release_amount,
 
   input  wire         clear_active,
   input  wire [6:0]   clear_row,
@@ -38,19 +36,16 @@ module agg_lane_probe (
 );
 
   integer b;
-  integer p;
 
-  // a pair leaves the queue only while its staging partition has room for it,
-  // so a full partition that waits for the burst buffer stalls the queue and
-  // never drops a record. credits count free rows less pairs in flight.
-  reg  [39:0] credit;
-  reg  [7:0]  has_credit;
-  reg  [39:0] credit_next;
-  wire [2:0]  head_target;
+  // a pair leaves the queue only while the staging buffer has a row for it,
+  // so a full buffer stalls the queue and never drops a record. credits
+  // count free rows less pairs in flight.
+  reg  [7:0]  credit;
+  reg         has_credit;
+  wire [7:0]  credit_next;
   wire        credit_ok;
 
-  assign head_target = level[0] ? head_part[5:3] : head_part[2:0];
-  assign credit_ok = level[1] | has_credit[head_target];
+  assign credit_ok = level[1] | has_credit;
   assign dequeue = run & head_valid & credit_ok;
 
   // Q to A: window rows per bank
@@ -372,40 +367,26 @@ module agg_lane_probe (
   end
 
   // credit update
-  wire [2:0] w_target;
-  wire       credit_take;
-  wire       credit_give;
+  wire credit_take;
+  wire credit_give;
 
-  assign w_target = level[0] ? w_part[5:3] : w_part[2:0];
   assign credit_take = dequeue & ~level[1];
   assign credit_give = w_valid & ~w_spill & ~level[1];
-
-  always @(*) begin
-    for (p = 0; p < 8; p = p + 1) begin
-      credit_next[5*p +: 5] = credit[5*p +: 5];
-      if (credit_take && head_target == p[2:0]) begin
-        credit_next[5*p +: 5] = credit_next[5*p +: 5] - 5'd1;
-      end
-      if (credit_give && w_target == p[2:0]) begin
-        credit_next[5*p +: 5] = credit_next[5*p +: 5] + 5'd1;
-      end
-      if (release_valid && release_partition == p[2:0]) begin
-        credit_next[5*p +: 5] = credit_next[5*p +: 5] + release_amount;
-      end
-    end
-  end
+  assign credit_next = credit - {7'd0, credit_take} + {7'd0, credit_give} + {7'd0, release_valid};
 
   always @(posedge clk) begin
     if (reset) begin
-      credit <= {8{5'd16}};
-      has_credit <= 8'hff;
+      credit <= 8'd128;
+      has_credit <= 1'b1;
     end else begin
       credit <= credit_next;
-      for (p = 0; p < 8; p = p + 1) begin
-        has_credit[p] <= (credit_next[5*p +: 5] != 5'd0);
-      end
+      has_credit <= (credit_next != 8'd0);
     end
   end
+
+  wire [2:0] w_target;
+
+  assign w_target = level[0] ? w_part[5:3] : w_part[2:0];
 
   assign lookup_valid = a_valid;
   assign lookup_group = a_pair[39:32];

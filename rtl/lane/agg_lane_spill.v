@@ -19,8 +19,6 @@ module agg_lane_spill (
   output wire         idle,
 
   output reg          release_valid,
-  output reg  [2:0]   release_partition,
-  output reg  [4:0]   release_amount,
   output reg          partition_full,
 
   input  wire         grant,
@@ -35,12 +33,22 @@ module agg_lane_spill (
   integer p;
   integer i;
 
-  reg  [39:0]  fill;
+  // staging buffer: rows taken from a free pool, each partition a linked list
+  reg  [63:0]  count;
+  reg  [55:0]  head;
+  reg  [55:0]  tail;
+  reg  [6:0]   next_row [0:127];
+  reg  [127:0] free_row;
+  reg          spare_valid;
+  reg  [6:0]   spare_row;
   reg  [7:0]   flush_pending;
+
   reg          copy_active;
   reg  [2:0]   copy_partition;
+  reg  [6:0]   copy_row;
   reg  [3:0]   copy_index;
   reg  [4:0]   copy_amount;
+  reg          copy_more;
   reg          capture_valid;
   reg  [3:0]   capture_index;
   reg          capture_record;
@@ -53,14 +61,17 @@ module agg_lane_spill (
   reg  [1:0]   send_beat;
   reg  [255:0] burst_count;
 
-  // partition state
-  reg [7:0] partition_full_fill;
-  reg [7:0] partition_used;
+  reg [7:0]  partition_ready;
+  reg [7:0]  partition_used;
+  reg [7:0]  partition_more;
+  reg [63:0] count_left;
 
   always @(*) begin
     for (p = 0; p < 8; p = p + 1) begin
-      partition_full_fill[p] = fill[5*p+4];
-      partition_used[p] = (fill[5*p +: 5] != 5'd0);
+      partition_ready[p] = (count[8*p+4 +: 4] != 4'd0);
+      partition_used[p] = (count[8*p +: 8] != 8'd0);
+      partition_more[p] = (count[8*p +: 8] > 8'd16);
+      count_left[8*p +: 8] = partition_more[p] ? count[8*p +: 8] - 8'd16 : 8'd0;
     end
   end
 
@@ -72,7 +83,7 @@ module agg_lane_spill (
   assign idle = ~engine_busy & ~|flush_pending & ~|partition_used;
 
   assign gate_enable = reset | query_start | record_valid | flush_request | clear_level2 | grant
-                     | engine_busy | |flush_pending | |partition_full_fill
+                     | engine_busy | |flush_pending | |partition_ready | ~spare_valid
                      | release_valid | partition_full | spill_valid;
 
   agg_clock_gate u_clock_gate (
@@ -83,43 +94,12 @@ module agg_lane_spill (
     .gated_clk (gated_clk)
   );
 
-  // staging buffer, row = partition * 16 + index
-  wire [6:0]  staging_write_row;
-  wire [63:0] staging_read_data;
-  reg  [3:0]  record_index;
-
-  always @(*) begin
-    record_index = 4'd0;
-    for (p = 0; p < 8; p = p + 1) begin
-      if (record_partition == p[2:0]) begin
-        record_index = fill[5*p +: 4];
-      end
-    end
-  end
-
-  assign staging_write_row = {record_partition, record_index};
-
-  agg_sram_128x64 u_staging (
-    .clk           (clk),
-    .read_enable   (copy_active),
-    .read_address  ({copy_partition, copy_index}),
-    .read_data     (staging_read_data),
-    .write_enable  (record_valid),
-    .write_address (staging_write_row),
-    .write_data    ({8'd0, record_pair}),
-    .write_mask    ({64{1'b1}})
-  );
-
-  wire unused_staging_bits;
-
-  assign unused_staging_bits = |staging_read_data[63:56];
-
-  // next partition to copy: a full one or one left to flush
+  // next partition to copy: one with a whole burst or one left to flush
   wire [7:0] copy_candidate;
   reg  [2:0] copy_choice;
   wire       copy_start;
 
-  assign copy_candidate = partition_full_fill | flush_pending;
+  assign copy_candidate = partition_ready | flush_pending;
 
   always @(*) begin
     copy_choice = 3'd0;
@@ -132,30 +112,85 @@ module agg_lane_spill (
 
   assign copy_start = ~engine_busy & |copy_candidate;
 
-  reg [4:0] choice_fill;
+  reg [4:0] choice_count;
+  reg [6:0] choice_head;
 
   always @(*) begin
-    choice_fill = 5'd0;
+    choice_count = 5'd0;
+    choice_head = 7'd0;
     for (p = 0; p < 8; p = p + 1) begin
       if (copy_choice == p[2:0]) begin
-        choice_fill = fill[5*p +: 5];
+        choice_count = count[8*p +: 5];
+        choice_head = head[7*p +: 7];
       end
     end
   end
 
-  // fill counts and flush requests
+  // a copy takes at most 16 records
+  wire       choice_more;
+  wire [4:0] choice_amount;
+
+  assign choice_more = partition_more[copy_choice];
+  assign choice_amount = choice_more ? 5'd16 : choice_count;
+
+  // a record takes the spare row and is linked behind its partition's tail,
+  // unless the list is empty. a claim of the same partition in the same cycle
+  // counts first, and only the count flags are used to keep this path short.
+  reg  [6:0] record_tail;
+  wire       record_claimed;
+  wire       record_linked;
+
+  always @(*) begin
+    record_tail = 7'd0;
+    for (p = 0; p < 8; p = p + 1) begin
+      if (record_partition == p[2:0]) begin
+        record_tail = tail[7*p +: 7];
+      end
+    end
+  end
+
+  assign record_claimed = copy_start & (copy_choice == record_partition);
+  assign record_linked = record_claimed ? partition_more[record_partition] : partition_used[record_partition];
+
+  // rows are read after the edge that counted them and return to the pool
+  // with their read, so the macro never reads and writes one row at one edge
+  wire [63:0] staging_read_data;
+  wire        copy_record;
+
+  assign copy_record = copy_active & ({1'b0, copy_index} < copy_amount);
+
+  agg_sram_128x64 u_staging (
+    .clk           (clk),
+    .read_enable   (copy_record),
+    .read_address  (copy_row),
+    .read_data     (staging_read_data),
+    .write_enable  (record_valid),
+    .write_address (spare_row),
+    .write_data    ({8'd0, record_pair}),
+    .write_mask    ({64{1'b1}})
+  );
+
+  wire unused_staging_bits;
+
+  assign unused_staging_bits = |staging_read_data[63:56];
+
+  // lists and counts
+  wire [6:0] copy_link;
+
+  assign copy_link = next_row[copy_row];
+
   always @(posedge gated_clk) begin
     if (reset) begin
-      fill <= 40'd0;
+      count <= 64'd0;
       flush_pending <= 8'd0;
     end else begin
       for (p = 0; p < 8; p = p + 1) begin
         if (copy_start && copy_choice == p[2:0]) begin
-          fill[5*p +: 5] <= 5'd0;
+          count[8*p +: 8] <= count_left[8*p +: 8] + {7'd0, record_valid && record_partition == p[2:0]};
         end else if (record_valid && record_partition == p[2:0]) begin
-          fill[5*p +: 5] <= fill[5*p +: 5] + 5'd1;
+          count[8*p +: 8] <= count[8*p +: 8] + 8'd1;
         end
-        if (copy_start && copy_choice == p[2:0]) begin
+        if (copy_start && copy_choice == p[2:0] && !choice_more) begin
           flush_pending[p] <= 1'b0;
         end else if (flush_request) begin
           flush_pending[p] <= partition_used[p];
@@ -164,18 +199,78 @@ module agg_lane_spill (
     end
   end
 
+  // a claim that leaves records behind moves the head past its 16 rows once
+  // the copy reaches the last of them, whose link was set before the claim
   always @(posedge gated_clk) begin
-    if (reset) begin
-      release_valid <= 1'b0;
-    end else begin
-      release_valid <= copy_start;
+    for (p = 0; p < 8; p = p + 1) begin
+      if (record_valid && record_partition == p[2:0] && !record_linked) begin
+        head[7*p +: 7] <= spare_row;
+      end else if (copy_active && copy_more && copy_index == 4'd15 && copy_partition == p[2:0]) begin
+        head[7*p +: 7] <= copy_link;
+      end
+      if (record_valid && record_partition == p[2:0]) begin
+        tail[7*p +: 7] <= spare_row;
+      end
     end
   end
 
   always @(posedge gated_clk) begin
-    if (copy_start) begin
-      release_partition <= copy_choice;
-      release_amount <= choice_fill;
+    if (record_valid && record_linked) begin
+      next_row[record_tail] <= spare_row;
+    end
+  end
+
+  // free pool, with one row held ready so that the search is off the record path
+  reg  [7:0]  group_free;
+  reg  [2:0]  free_group;
+  reg  [3:0]  group_first [0:7];
+  wire [6:0]  first_free;
+  wire        spare_load;
+
+  always @(*) begin
+    for (p = 0; p < 8; p = p + 1) begin
+      group_free[p] = |free_row[16*p +: 16];
+      group_first[p] = 4'd0;
+      for (i = 15; i >= 0; i = i - 1) begin
+        if (free_row[16*p + i]) begin
+          group_first[p] = i[3:0];
+        end
+      end
+    end
+    free_group = 3'd0;
+    for (p = 7; p >= 0; p = p - 1) begin
+      if (group_free[p]) begin
+        free_group = p[2:0];
+      end
+    end
+  end
+
+  assign first_free = {free_group, group_first[free_group]};
+  assign spare_load = record_valid | ~spare_valid;
+
+  always @(posedge gated_clk) begin
+    if (reset) begin
+      free_row <= {128{1'b1}};
+      spare_valid <= 1'b0;
+      release_valid <= 1'b0;
+    end else begin
+      for (i = 0; i < 128; i = i + 1) begin
+        if (copy_record && copy_row == i[6:0]) begin
+          free_row[i] <= 1'b1;
+        end else if (spare_load && first_free == i[6:0]) begin
+          free_row[i] <= 1'b0;
+        end
+      end
+      if (spare_load) begin
+        spare_valid <= |group_free;
+      end
+      release_valid <= copy_record;
+    end
+  end
+
+  always @(posedge gated_clk) begin
+    if (spare_load) begin
+      spare_row <= first_free;
     end
   end
 
@@ -197,17 +292,22 @@ module agg_lane_spill (
   always @(posedge gated_clk) begin
     if (copy_start) begin
       copy_partition <= copy_choice;
-      copy_amount <= choice_fill;
+      copy_amount <= choice_amount;
+      copy_more <= choice_more;
+      copy_row <= choice_head;
       copy_index <= 4'd0;
       burst_region <= {second_level, copy_choice};
     end else if (copy_active) begin
       copy_index <= copy_index + 4'd1;
+      if (copy_record) begin
+        copy_row <= copy_link;
+      end
     end
   end
 
   always @(posedge gated_clk) begin
     capture_index <= copy_index;
-    capture_record <= ({1'b0, copy_index} < copy_amount);
+    capture_record <= copy_record;
     capture_last <= copy_active & (copy_index == 4'd15);
   end
 
