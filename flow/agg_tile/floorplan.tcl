@@ -27,13 +27,23 @@ set east_strip [on_lane_grid $east_strip_um]
 set west_gap [on_lane_grid $west_gap_um]
 
 # outline: the lane rows and the spine set the height, unless the 1.2 to 1 width would leave the west strip short,
-# in which case the south strip grows
+# in which case the south strip grows. The west strip widens until the keep-out above it clears the spine.
 set rows_height [expr {2 * $lane_height + $spine + $north_margin}]
 set fixed_width [expr {$east_strip + $columns * $lane_width + ($columns - 1) * $channel + $west_gap}]
-set tile_height [snap_up [expr {max($south_strip + $rows_height, \
-    ($fixed_width + $min_west_strip_um + $lane_grid_um) / $tile_aspect)}] $lane_grid_um]
+set west_target $min_west_strip_um
+while 1 {
+    set tile_height [snap_up [expr {max($south_strip + $rows_height, \
+        ($fixed_width + $west_target + $lane_grid_um) / $tile_aspect)}] $lane_grid_um]
+    set tile_width [on_lane_grid [expr {$tile_aspect * $tile_height}]]
+    set west_strip [expr {$tile_width - $fixed_width}]
+    set top_row_y0 [expr {$tile_height - $north_margin - $lane_height}]
+    set keepout_reach [expr {$keepout_share * $tile_width * $tile_height / $west_strip}]
+    if {$tile_height - $keepout_reach >= $top_row_y0 + $min_keepout_clearance_um} {
+        break
+    }
+    set west_target [expr {$west_target + $lane_grid_um}]
+}
 set south_strip [expr {$tile_height - $rows_height}]
-set tile_width [on_lane_grid [expr {$tile_aspect * $tile_height}]]
 set lane_x0 [expr {$tile_width - $fixed_width + $west_gap}]
 set west_strip [expr {$lane_x0 - $west_gap}]
 if {$west_strip < $min_west_strip_um} {
