@@ -203,6 +203,11 @@ covered by the floorplan check and by the run records in ``runs/``.
        the write path alone reach one beat per cycle. The rate is still
        short: ``spill1`` fills every staging partition of a lane in the
        same cycles, and an earlier copy of the next burst did not help.
-       Open, with its figure in the sign-off goals.
-     - ``spill1``: the spill rate against the bound (goal
-       ``bench_spill_records_per_cycle``).
+       The 128 staging rows are now shared by the partitions, which
+       brings sustained spilling to 4.0 records per cycle. ``spill1``
+       reads 2.9, because its window includes the staging buffers'
+       fill, and stays open.
+     - ``spill1`` (goal ``bench_spill_records_per_cycle``) and the
+       sustained run after it (goals
+       ``bench_spill_sustained_records_per_cycle`` and
+       ``bench_spill_random_records_per_cycle``).

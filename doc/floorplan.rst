@@ -33,13 +33,17 @@ estimated from the row count:
    * - Item
      - Value
    * - Cells after the scan swap, taps included
-     - 3,449 um2
+     - 4,191 um2 (estimate before the swap), 4,186 um2 swapped
    * - Macros
      - 7 x ``fakeregfile_128x64`` (8.36 x 33.6 um), 1,966 um2
    * - Outline
-     - 73.728 x 139.392 um (10,277 um2)
+     - 83.520 x 139.392 um (11,642 um2)
    * - Utilisation at the floorplan
-     - 52.7%
+     - 52.9%
+
+The outline grew from 73.728 um to 83.520 um wide when the staging rows
+became shared among the spill partitions (26,400 synthesized cells against
+21,700), and the tile follows it.
 
 The four set banks are stacked on the west edge and mirrored (MY), so that
 their pins face east. The two counter banks and the staging buffer stand on
@@ -54,20 +58,22 @@ Tile
 
 The tile is 1.2 wide to 1 tall. Its height is set by the two lane rows, the
 spine and a north margin, unless the width that follows would leave the west
-strip narrower than 56 um. The south strip then grows until the west strip
-reaches 56 um, because a narrower west strip needs a taller keep-out, which
-would reach down to the spine and the clock pin.
+strip too narrow. The west strip must be at least 56 um wide, and wide
+enough that a keep-out of 5% of the tile above it stays 20 um above the top
+lane row. The south strip grows until the west strip meets both.
 
 .. code-block:: none
 
    fixed width = east strip + columns x lane width + (columns - 1) x channel + west gap
    height      = max(south strip + 2 x lane height + spine + north margin,
-                     (fixed width + 56 + 0.576) / 1.2), on the 0.576 um grid
+                     (fixed width + west + 0.576) / 1.2), on the 0.576 um grid
+   west        = the least width from 56 um up, in 0.576 um steps, whose keep-out clears the top row
    width       = 1.2 x height, on the 0.576 um grid
    west strip  = width - fixed width
    south strip = height - (2 x lane height + spine + north margin)
 
-With seven lanes of 73.728 x 139.392 um the tile has four columns. The top
+With seven lanes of 83.520 x 139.392 um the tile has four columns, and the
+outline is set by its width. The top
 row holds lanes 0 to 3, the bottom row lanes 4 to 6 under the first three
 columns, and the east slot of the bottom row is empty, because the merge
 stage of that column adds zero for the missing lane. The empty slot holds
@@ -81,38 +87,38 @@ rows like the strips and takes spine logic.
      - y
      - Holds
    * - Keep-out
-     - 0 to 57.024
-     - 215.424 to 328.896
+     - 0 to 69.120
+     - 251.712 to 371.520
      - nothing (placement and M1 to M7 blocked)
    * - West strip
-     - 0 to 57.024
-     - 0 to 215.424
+     - 0 to 69.120
+     - 0 to 251.712
      - ingress, duplicate filter and hashers at the spine's height, scheduler
        and registers in the south-west
    * - Bottom lanes 4 to 6
-     - 60.480, 144.000, 227.520
-     - 36.864 to 176.256
+     - 72.576, 165.888, 259.200
+     - 79.488 to 218.880
      - ``agg_lane`` in MX, pins facing north
    * - Empty slot
-     - 311.040 to 384.768
-     - 36.864 to 176.256
+     - 352.512 to 436.032
+     - 79.488 to 218.880
      - spine logic
    * - Spine
-     - 57.024 to 384.768
-     - 176.256 to 187.776
+     - 69.120 to 436.032
+     - 218.880 to 230.400
      - column registers of the broadcast, spill chain, merge chain and
        credits
    * - Top lanes 0 to 3
-     - 60.480, 144.000, 227.520, 311.040
-     - 187.776 to 327.168
+     - 72.576, 165.888, 259.200, 352.512
+     - 230.400 to 369.792
      - ``agg_lane`` in R0, pins facing south
    * - East strip
-     - 384.768 to 394.560
-     - 0 to 328.896
+     - 436.032 to 445.824
+     - 0 to 371.520
      - result packer and port registers at its south end
    * - South strip
-     - 57.024 to 384.768
-     - 0 to 36.864
+     - 69.120 to 436.032
+     - 0 to 79.488
      - memory-port logic and ECO wiring
 
 .. list-table::
@@ -121,9 +127,9 @@ rows like the strips and takes spine logic.
    * - Figure
      - Value
    * - Outline
-     - 394.560 x 328.896 um (1.200 to 1), 129,769 um2
+     - 445.824 x 371.520 um (1.200 to 1), 165,633 um2
    * - Lanes
-     - 7 x 10,277 um2, 71,940 um2
+     - 7 x 11,642 um2, 81,494 um2
    * - Spine
      - 11.520 um
    * - Channels between lanes
@@ -133,12 +139,12 @@ rows like the strips and takes spine logic.
    * - North margin
      - 1.728 um
    * - Keep-out
-     - 57.024 x 113.472 um, 6,471 um2, 4.99% of the tile
+     - 69.120 x 119.808 um, 8,281 um2, 5.00% of the tile
 
 The keep-out spans the west strip's width and is as tall as 5% of the tile
 needs. Its lower edge is kept off the 0.27 um row boundaries, because a
 followpin on the boundary would be cut in half by the keep-out, and it must
-stay 20 um above the spine, or the floorplan stops. No row, cell, pin or
+stay 20 um above the top lane row. No row, cell, pin or
 supply wire lies in it, and routing blockages cover M1 to M7.
 
 Rows stop 2 um short of the lanes' spine-side edges and 0.5 um from their
@@ -172,7 +178,7 @@ segment). The blockages are removed once global placement is done, because
 DEF cannot hold a blockage that is both soft and partial.
 
 The target density of the global placer is 0.40. The spine logic takes about
-8,600 um2 of cells after repair and the clock tree, on about 51,000 um2
+9,700 um2 of cells after repair and the clock tree, on about 76,000 um2
 outside the lanes and the keep-out.
 
 Spine and channels
@@ -361,20 +367,19 @@ M5 supply pins through the M6 straps that cross them.
      - 5.4
    * - M7
      - straps
-     - 1.088
-     - 10.8
+     - 0.544
+     - 5.4
    * - M8, M9
      - mesh, supply pins on M9
      - 2.0
-     - 21.6
+     - 10.8
 
-The pitch is that of each net, and VDD and VSS alternate. The M7 straps of
-1.088 um break the largest M7 width of the flow's DRC deck (0.64 um), and are
-to be replaced by straps of 0.544 um every 5.4 um, which carry the same
-copper. The vias between
-M6 and M7 use a cut pitch of 0.078 um and those between M8 and M9 a cut
-pitch of 0.114 um, because the default via arrays break the via spacing
-rules above M6. The keep-out's grid metal is clipped back to its edge.
+The pitch is that of each net, and VDD and VSS alternate. The deck allows
+M7 up to 0.64 um and M8 and M9 up to 2 um wide, so the grid over the lanes
+gets more straps rather than wider ones. The vias between M6 and M7 use a
+cut pitch of 0.078 um and those between M8 and M9 a cut pitch of 0.114 um,
+because the default via arrays break the via spacing rules above M6. The
+keep-out's grid metal is clipped back to its edge.
 
 The static drop budget is 3% of the supply for each rail. The lane takes
 1.0%, from its M5 pins to its cells, and the tile takes 2.0%, from its
@@ -383,37 +388,25 @@ its M9 straps, 43.2 um apart for each net, VDD's counted from the south-west
 corner and VSS's from the north-east one, so that each net has a row near
 one die edge and the other net's row lies between. Each bump is a 16 um pad,
 fed at three points along its strap, and no bump stands over the keep-out.
-Sign-off takes the same points as its sources (``signoff/agg_tile.toml``).
+Sign-off takes the same points as its sources (``signoff/agg_tile.toml``,
+written by ``flow/agg_tile/ir_drop.tcl``).
 
-The lanes draw most of the current. Each counts at its own run's power,
-57 mW with its register files, against 38 mW for all of the spine's cells at
-an activity of 0.2 (437 mW in all). The drop is dominated by the way from
-the mesh down to the lane pins. With M6 at 0.288 um every 10.8 um, M7 at
-0.544 um every 21.6 um and a mesh of 1.6 um, the lanes' pins saw 5% of the
-supply. Doubling M6 and M7 in width and density, a 2 um mesh, and VSS bumps
-counted from the far corner so that the top lane row has a row of its own
-took that to 1.5%.
+The lanes draw most of the current: 57 mW each, about 5.5 W/mm2, against
+about 40 mW for all of the spine's cells. The drop analysis draws a block's
+current at the centre of each of its supply pin shapes. The lane abstract
+gives each M5 strap as one shape 139 um long, so each lane's 81 mA entered
+its 0.12 um straps (about 3.9 ohm per um) at one row, and sign-off read 7.7%
+on VDD and 9.1% on VSS there. The tile is therefore built and signed off
+with a copy of the abstract that gives each supply strap as abutting pieces
+of 5.4 um, the M6 pitch (``flow/agg_tile/clip_lane_obs.py``), so that the
+current enters along the strap as the lane's rails draw it. The metal is
+unchanged. With that copy, M7 at 0.544 um every 5.4 um and the mesh at
+10.8 um, sign-off read 1.16% on VDD and 1.19% on VSS on the 7-lane tile of
+394.56 x 328.90 um. The figures of the present tile are in the README.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Net
-     - Bumps
-     - Worst drop
-   * - VDD
-     - 69
-     - 10.8 mV, 1.54% of 0.7 V
-   * - VSS
-     - 69
-     - 10.3 mV, 1.47% of 0.7 V
-
-These figures come from the layout tool's static analysis at the typical
-corner with a set activity (``make ir-tile``), which takes the platform's
-resistance per length. Sign-off, with the kit's sheet resistances, its own
-workload and the same feed points, reads 53.7 mV (7.7%) on VDD and 63.5 mV
-(9.1%) on VSS at the lanes' centres, so the grid above the lanes does not
-meet the tile's 2.0% yet. The estimate must be brought to sign-off's
-resistances before the grid is sized again.
+The layout tool's own static analysis (``make ir-tile``) reads the same
+layout differently from sign-off, by up to five times at the lanes, and is
+kept only as an estimate between sign-off runs.
 
 Clock tree
 ----------
