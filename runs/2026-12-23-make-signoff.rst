@@ -44,16 +44,19 @@ The run recorded the lane's row of ``runs/signoff.csv``.
 Tile
 ----
 
-At landing the tile's run had passed lock, size, structure, design, bench,
-equiv, coverage, placement, gatesim, rtl, crossings, mutants, lvs, grid,
-macros, power, parasitics, electrical, slack, corners and ir. DRC found no
-marker; it failed only because the pending list still held its two rules
-from the earlier layout::
+SIGNOFF FAIL on pending rows alone: 26 checks pass. DRC found no marker and
+record wrote the tile's 19 figures, but both failed because the pending list
+still named their old items; those rows are removed since. Levels and goals
+stay open::
 
   FAIL  drc          3 of 5 items passed, 2050 s
           fail pending/rule/M7.W.2: nothing fails under the pending row agg_tile:drc:rule/M7.W.2: remove the row
   PASS  slack        36 of 36 items passed, 2922 s
   PASS  ir           2 of 2 items passed, 4404 s
+  PASS  clocks       16 of 16 items passed, 5327 s
+  FAIL  record       0 of 1 items passed, 0 s
+          fail pending/*: nothing fails under the pending row agg_tile:record: remove the row
+  SIGNOFF FAIL agg_tile (not signed off): 26 passed; failed: drc, record; open: levels, goals; not applicable: frozen, antenna, rebuilt, faults
 
 .. list-table::
    :header-rows: 1
@@ -70,8 +73,6 @@ from the earlier layout::
 Unchecked
 ---------
 
-Clocks, the constraint checks, goals, levels and record of the tile, and the
-project's own checks (flat timing, targets, latency, floorplan, scan shift
-and the four-state run), had not finished when this record was written, so
-the tile has no verdict and no row in ``runs/signoff.csv`` yet. The two DRC
-rows were removed from the pending list afterwards.
+The project's own checks (flat timing, targets, latency, floorplan, scan
+shift and the four-state run) had not finished when this record was
+written. Their last results are on the layouts before the freeze.

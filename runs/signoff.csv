@@ -17,3 +17,22 @@ agg_lane,setup_slack_ns,0.294998
 agg_lane,synth_cells,26371
 agg_lane,timed_endpoints,25556
 agg_lane,wire_length_um,190131
+agg_tile,bench_cycles,4130
+agg_tile,bench_replay_records_per_cycle,3.319
+agg_tile,bench_resident_pairs_per_cycle,4
+agg_tile,bench_spill_random_records_per_cycle,3.997
+agg_tile,bench_spill_records_per_cycle,2.904
+agg_tile,bench_spill_sustained_records_per_cycle,4
+agg_tile,cell_area_um2,9310.7
+agg_tile,core_area_um2,165633
+agg_tile,die_area_um2,165633
+agg_tile,excepted_endpoints,832
+agg_tile,exceptions,6
+agg_tile,hold_slack_ns,0.010925
+agg_tile,max_delays_ns,1
+agg_tile,period_ns,1.111
+agg_tile,power_mw,425.681
+agg_tile,setup_slack_ns,0.041577
+agg_tile,synth_cells,40734
+agg_tile,timed_endpoints,51911
+agg_tile,wire_length_um,896933

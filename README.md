@@ -27,13 +27,12 @@ from a clean checkout of commit `de1db22` (flow and RTL as at `1a6495f`), on
 
 - `agg_lane`: SIGNOFF OPEN. Every check passes but the goals, where the
   `spill1` spill rate and the replay rate stay open.
-- `agg_tile`: no verdict yet. At landing the run had passed lock, size,
-  structure, design, bench, equivalence, coverage, placement, gate-level
-  simulation, the RTL check, crossings, mutants, LVS, grid, macros, power,
-  parasitics, electrical, slack, corners and drop. DRC found no marker but
-  failed on two pending rows that had nothing left under them, now removed.
-  Clocks, the constraint checks, goals, levels and record were still running.
-- the project's own checks run after the tile and had not started at
+- `agg_tile`: SIGNOFF FAIL, on pending rows alone: 26 checks pass, DRC found
+  no marker and record wrote the tile's row, but both failed because the
+  pending list still named their old items (two DRC rules and the missing
+  record row). Those rows are removed since. The goals (the two rates) and
+  levels (the lane is OPEN) stay open.
+- the project's own checks run after the tile and had not finished at
   landing. Their last results are on the layouts before the freeze
   (`runs/2026-12-23-tile-route.rst`).
 
@@ -61,7 +60,7 @@ Closed: specification and interface (`doc/`), the review table with its
 tests, the protocol models (`make model`), the RTL (frozen) and the
 testbench, coverage and mutants, synthesis, scan, floorplan, placement, clock
 trees, routing, GDS and views of both levels, equivalence, drop, DRC and LVS
-at both levels, flat timing, and the rest listed above as met, as far as the run had come at landing.
+at both levels, flat timing, and the rest listed above as met, apart from the items listed as open.
 
 Open, each in `signoff/pending`: the `spill1` spill rate (2.90, its window
 includes the staging buffers' fill) and the replay rate (3.32, head-of-line
