@@ -69,7 +69,8 @@ check-latency-bad: $(LATENCY)/obj/lane_latency tests/cases/lane_latency_limit7.a
 CHECK_TARGETS = python3 scripts/check_targets.py --build $(BUILD) --lane-floorplan-def $(TARGETS)/agg_lane_2_floorplan.def \
     --lef $(TECH_LEF) $(CELL_LEFS) $(REGFILE_LEF)
 
-check-targets:
+# the clock reports come from the routed databases, which make signoff builds first
+check-targets: clocks-lane clocks-tile
 	@mkdir -p $(TARGETS)
 	@if [ ! -f $(LANE)/2_floorplan.odb ]; then rm -f $(TARGETS)/agg_lane_2_floorplan.def; \
 	elif [ ! -f $(TARGETS)/agg_lane_2_floorplan.def ] || [ $(LANE)/2_floorplan.odb -nt $(TARGETS)/agg_lane_2_floorplan.def ]; then \

@@ -37,25 +37,33 @@ def lengths(args):
         tile_log, lane_log, tile_netlist, lane_netlist = args[1:5]
         spine, text = stitched_lengths(tile_log)
         lane, _ = stitched_lengths(lane_log)
-        through = last_matches(r"scan: lane chain (\d+) through (\d+) lanes", text)
+        through = last_matches(r"scan: lane chain (\d+) through (\d+) lane segments", text)
         joined = re.findall(r"scan: lane chains joined to (\d+) clk chains, hclk chain on scan_in\[(\d+)\]", text)
-        if sorted(through) != list(range(CHAINS)) or not joined:
+        if not joined:
             sys.exit(f"error: {tile_log} does not report how the lane chains were joined")
         fabric = int(joined[-1][1])
-        # lane chain c in front of spine chain c; the lane chain of the
-        # hclk port pair follows the one before it
+        if sorted(through) != list(range(fabric)):
+            sys.exit(f"error: {tile_log} reports lane chains {sorted(through)}, expected 0 to {fabric - 1}")
+        tile_flops, tile_text = count_cells(tile_netlist, "SDFH")
+        lane_flops, _ = count_cells(lane_netlist, "SDFH")
+        instances = len(re.findall(r"^\s*agg_lane\s", tile_text, re.M))
+        # lane chain c in front of spine chain c; the lane chain of the hclk
+        # port pair runs through every lane behind the one before it
         result = []
         for index in range(CHAINS):
             if index == fabric:
                 result.append(spine[index])
                 continue
-            total = spine[index] + through[index][0] * lane[index]
+            segments = through[index][0]
             if index == fabric - 1:
-                total += through[fabric][0] * lane[fabric]
+                if segments != 2 * instances:
+                    sys.exit(f"error: lane chain {index} passes {segments} lane segments, expected {2 * instances}")
+                total = spine[index] + instances * (lane[index] + lane[fabric])
+            else:
+                if segments != instances:
+                    sys.exit(f"error: lane chain {index} passes {segments} lane segments, expected {instances}")
+                total = spine[index] + instances * lane[index]
             result.append(total)
-        tile_flops, tile_text = count_cells(tile_netlist, "SDFH")
-        lane_flops, _ = count_cells(lane_netlist, "SDFH")
-        instances = len(re.findall(r"^\s*agg_lane\s", tile_text, re.M))
         flops = tile_flops + instances * lane_flops
     else:
         sys.exit(f"error: unknown level {level}")
