@@ -26,6 +26,7 @@ module agg_tile_tb;
   localparam int  RST_MIN_CYCLES = 16;
   localparam int  HRST_MIN_CYCLES = 8;
   localparam int  CLEAR_CYCLES = 130;
+  localparam int  TAG_CLEAR_CYCLES = 128;
   localparam real SNAPSHOT_AGE_NS = 40 * HCLK_PERIOD_NS;
 
   real   period_ns;
@@ -218,6 +219,9 @@ module agg_tile_tb;
   int  stream_ends;
   bit  start_uncertain;
   longint cycle;
+  longint stream_end_cycle;
+  int     read_lanes [$];
+  longint read_cycles [$];
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -246,7 +250,16 @@ module agg_tile_tb;
     if (core_reset_seen && rst_n && since_release >= CLEAR_CYCLES && s_axis_tready
         && queries_started <= stream_ends && !start_uncertain)
       report_error("s_axis_tready high with no query requested");
-    if (rst_n && s_axis_tvalid && s_axis_tready && s_axis_tlast) stream_ends <= stream_ends + 1;
+    if (rst_n && s_axis_tvalid && s_axis_tready && s_axis_tlast) begin
+      stream_ends <= stream_ends + 1;
+      stream_end_cycle <= cycle;
+    end
+
+    // read addresses by lane, for replay timing
+    if (rst_n && m_axi_arvalid && m_axi_arready) begin
+      read_lanes.push_back(int'(m_axi_arid[6:4]));
+      read_cycles.push_back(cycle);
+    end
   end
 
   // configuration of the next START
@@ -1057,11 +1070,19 @@ module agg_tile_tb;
     ref_model::build_end(1);
     run_query("groups: no counted pair", 0, 16'h0002, 4);
 
-    tag_wrap();
+    begin
+      logic [LANES-1:0] first_round = '0;
+      int offset = ref_model::rand_below(2);
+      for (int l = 0; l < LANES; l++) first_round[l] = (l + offset) % 2 == 0;
+      tag_wrap(first_round, "tags");
+      tag_wrap(~first_round, "tags, lanes swapped");
+    end
   endtask
 
   // table tags wrap from 255 to 1: the query tag at the 256th query after
-  // rst_n, and the generation of one lane in a replay just before it
+  // rst_n, and the generation of each lane either in a replay or at a query
+  // start. The run does this twice with the lanes' roles swapped, so every
+  // lane wraps its generation both ways.
 
   // cycles from the end of a START write to the stream opening
   task automatic start_measured(string what, output int delay);
@@ -1075,43 +1096,92 @@ module agg_tile_tb;
     if (!s_axis_tready) report_error($sformatf("%s: stream not open %0d cycles after START", what, delay));
   endtask
 
-  task automatic tag_wrap();
+  // cycles from the last stream beat to each lane's first read address
+  function automatic void replay_delays(output int delay [LANES]);
+    for (int l = 0; l < LANES; l++) delay[l] = -1;
+    foreach (read_lanes[i])
+      if (read_lanes[i] < LANES && delay[read_lanes[i]] < 0)
+        delay[read_lanes[i]] = int'(read_cycles[i] - stream_end_cycle);
+  endfunction
+
+  function automatic void clear_reads();
+    read_lanes.delete();
+    read_cycles.delete();
+  endfunction
+
+  function automatic void keep_first_slots(pair_t first_pairs [LANES][4]);
+    for (int l = 0; l < LANES; l++)
+      for (int s = 0; s < SET_SLOTS; s++) ref_model::slot_taken[l][s] = 0;
+    for (int l = 0; l < LANES; l++)
+      for (int i = 0; i < 4; i++) ref_model::slot_taken[l][ref_model::pair_set_slot(first_pairs[l][i])] = 1;
+  endfunction
+
+  task automatic set_threshold(int threshold);
+    cfg_threshold = threshold;
+    ahb.write(REG_THRESHOLD, 32'(threshold));
+    mem.begin_query(cfg_spill_base, cfg_capacity, cfg_base);
+  endtask
+
+  task automatic tag_wrap(logic [LANES-1:0] replay_lanes, string round);
     logic [15:0] base = 16'h7a6b;
-    int replay_lane = ref_model::rand_below(LANES);
     int normal_delay, wrap_delay;
+    int early_replay [LANES];
+    int wrap_replay [LANES];
     pair_t first_pairs [LANES][4];
+    string what;
 
     core_reset(RST_MIN_CYCLES);
-    wait_ready("tags: after rst_n");
+    wait_ready({round, ": after rst_n"});
     configure(0, base, 28'(ref_model::rand32()), 4);
 
     // query 1: four pairs a lane on group slots of their own, those of the
-    // replay lane in one level-1 partition; tag 1 and generation 1
+    // replay lanes in one level-1 partition; tag 1 and generation 1
     ref_model::fresh_clear();
     ref_model::build_begin();
     for (int l = 0; l < LANES; l++)
       for (int i = 0; i < 4; i++) begin
-        first_pairs[l][i] = ref_model::fresh_pair(group_of(base, 16 * l + i), l, l == replay_lane ? 5 : -1);
+        first_pairs[l][i] = ref_model::fresh_pair(group_of(base, 16 * l + i), l, replay_lanes[l] ? 5 : -1);
         ref_model::build_pair(first_pairs[l][i]);
       end
     ref_model::build_end();
     model_current(0);
     send_built();
-    start_query("tags: query 1");
-    finish_query(0, "tags: query 1", 0, 0, 1, 0);
+    start_query({round, ": query 1"});
+    finish_query(0, {round, ": query 1"}, 0, 0, 1, 0);
 
-    // queries 2 to 254 stay off the set slots and group slots of query 1,
+    // query 2: the replay lanes overflow at THRESHOLD 4 and replay once, so
+    // their generation runs one ahead of the other lanes' from here on
+    set_threshold(4);
+    ref_model::build_begin();
+    keep_first_slots(first_pairs);
+    for (int l = 0; l < LANES; l++)
+      if (replay_lanes[l]) begin
+        for (int i = 0; i < 4; i++) ref_model::build_pair(ref_model::fresh_pair(group_of(base, 128 + 16 * l + i), l));
+        for (int i = 0; i < 4; i++) ref_model::build_pair(ref_model::fresh_pair(group_of(base, 132 + 16 * l + i), l, 5));
+      end else begin
+        ref_model::build_pair(ref_model::fresh_pair(group_of(base, 128 + 16 * l), l));
+      end
+    ref_model::build_end();
+    model_current(0);
+    if (ref_model::model_overflow != replay_lanes || ref_model::model_replays != $countones(replay_lanes)
+        || ref_model::model_level2_replays != 0)
+      report_error($sformatf("bench: %s query 2 is not as planned in the model", round));
+    clear_reads();
+    send_built();
+    start_query({round, ": query 2"});
+    finish_query(0, {round, ": query 2, early replay"}, 1, 1);
+    replay_delays(early_replay);
+    set_threshold(0);
+
+    // queries 3 to 253 stay off the set slots and group slots of query 1,
     // so its rows still hold tag 1 and generation 1 when the tags wrap
-    for (int q = 2; q <= 254; q++) begin
-      string what = $sformatf("tags: query %0d", q);
+    for (int q = 3; q <= 253; q++) begin
+      what = $sformatf("%s: query %0d", round, q);
       ref_model::build_begin();
       for (int i = 0; i < 1 + q % 4; i++)
         ref_model::build_pair(ref_model::fresh_pair(group_of(base, 128 + ref_model::rand_below(128)), (q + i) % LANES));
       ref_model::build_end();
-      for (int l = 0; l < LANES; l++)
-        for (int s = 0; s < SET_SLOTS; s++) ref_model::slot_taken[l][s] = 0;
-      for (int l = 0; l < LANES; l++)
-        for (int i = 0; i < 4; i++) ref_model::slot_taken[l][ref_model::pair_set_slot(first_pairs[l][i])] = 1;
+      keep_first_slots(first_pairs);
       model_current(0);
       if (ref_model::model_overflow != '0) report_error("bench: a tag query overflowed in the model");
       send_built();
@@ -1119,44 +1189,69 @@ module agg_tile_tb;
       finish_query(0, what, 0, 0, 1, 0);
     end
 
-    // query 255: generation 255 in every lane; the replay lane overflows at
-    // THRESHOLD 4 and replays the pairs of query 1 with generation 1
-    cfg_threshold = 4;
-    ahb.write(REG_THRESHOLD, 32'd4);
-    mem.begin_query(cfg_spill_base, cfg_capacity, cfg_base);
+    // query 254: generation 255 in the replay lanes, which overflow at
+    // THRESHOLD 4 and replay the pairs of query 1 with generation 1. The
+    // table clear comes between the flush and the replay request, so no
+    // read of such a lane can come within 128 cycles of the last beat.
+    set_threshold(4);
     ref_model::build_begin();
-    for (int i = 0; i < 4; i++) ref_model::build_pair(ref_model::fresh_pair(group_of(base, 200 + i), replay_lane));
-    for (int i = 0; i < 4; i++) ref_model::build_pair(first_pairs[replay_lane][i]);
+    keep_first_slots(first_pairs);
     for (int l = 0; l < LANES; l++)
-      if (l != replay_lane) ref_model::build_pair(ref_model::fresh_pair(group_of(base, 210 + l), l));
+      if (replay_lanes[l]) begin
+        for (int i = 0; i < 4; i++) ref_model::build_pair(ref_model::fresh_pair(group_of(base, 200 + i), l));
+        for (int i = 0; i < 4; i++) ref_model::build_pair(first_pairs[l][i]);
+      end else begin
+        ref_model::build_pair(ref_model::fresh_pair(group_of(base, 210 + l), l));
+      end
     ref_model::build_end();
     model_current(0);
-    if (ref_model::model_overflow != LANES'(1) << replay_lane || ref_model::model_replays != 1
+    if (ref_model::model_overflow != replay_lanes || ref_model::model_replays != $countones(replay_lanes)
         || ref_model::model_level2_replays != 0)
-      report_error("bench: tag query 255 is not as planned in the model");
+      report_error($sformatf("bench: %s query 254 is not as planned in the model", round));
+    clear_reads();
     send_built();
-    start_measured("tags: query 255", normal_delay);
-    finish_query(0, "tags: query 255, generation wrap in a replay", 1, 1);
+    start_query({round, ": query 254"});
+    finish_query(0, {round, ": query 254, generation wrap in a replay"}, 1, 1);
+    replay_delays(wrap_replay);
+    for (int l = 0; l < LANES; l++)
+      if (replay_lanes[l]) begin
+        note($sformatf("%s: lane %0d read %0d cycles after the last beat, %0d without the wrap", round, l,
+                       wrap_replay[l], early_replay[l]));
+        if (wrap_replay[l] < TAG_CLEAR_CYCLES)
+          report_error($sformatf("%s: lane %0d read %0d cycles after the last beat, within the table clear",
+                                 round, l, wrap_replay[l]));
+      end
+    set_threshold(0);
+
+    // query 255: tag 255, generation 255 in the other lanes
+    ref_model::build_begin();
+    for (int l = 0; l < LANES; l++)
+      ref_model::build_pair(ref_model::fresh_pair(group_of(base, 128 + ref_model::rand_below(64)), l));
+    ref_model::build_end();
+    keep_first_slots(first_pairs);
+    model_current(0);
+    send_built();
+    start_measured({round, ": query 255"}, normal_delay);
+    finish_query(0, {round, ": query 255"});
 
     // query 256: the query tag wraps in every lane and the generation in
-    // every other lane; pairs and group slots of query 1 must count afresh
-    cfg_threshold = 0;
-    ahb.write(REG_THRESHOLD, 32'd0);
-    mem.begin_query(cfg_spill_base, cfg_capacity, cfg_base);
+    // the other lanes; pairs and group slots of query 1 must count afresh
     ref_model::build_begin();
-    for (int l = 0; l < LANES; l++)
-      if (l != replay_lane)
+    for (int l = 0; l < LANES; l++) begin
+      if (!replay_lanes[l])
         for (int i = 0; i < 4; i++) ref_model::build_pair(first_pairs[l][i]);
-    ref_model::build_pair(ref_model::fresh_pair(group_of(base, 220), replay_lane));
+      else
+        ref_model::build_pair(ref_model::fresh_pair(group_of(base, 220), l));
+    end
     ref_model::build_end();
     model_current(0);
     send_built();
-    start_measured("tags: query 256", wrap_delay);
-    finish_query(0, "tags: query 256, query tag wrap");
-    note($sformatf("tags: stream opened %0d cycles after START, %0d with the wrap", normal_delay, wrap_delay));
+    start_measured({round, ": query 256"}, wrap_delay);
+    finish_query(0, {round, ": query 256, query tag wrap"});
+    note($sformatf("%s: stream opened %0d cycles after START, %0d with the wrap", round, normal_delay, wrap_delay));
     if (wrap_delay > normal_delay + CLEAR_CYCLES + 4)
-      report_error($sformatf("tags: stream opened %0d cycles after START with the wrap, %0d without",
-                             wrap_delay, normal_delay));
+      report_error($sformatf("%s: stream opened %0d cycles after START with the wrap, %0d without",
+                             round, wrap_delay, normal_delay));
   endtask
 
   // run 6: AXI error responses
@@ -1687,11 +1782,19 @@ module agg_tile_tb;
 
     // the run's first spill: lanes 0 to 3 fill their bursts in the same
     // cycles, so the write arbiter's first choice after reset is between
-    // four requests; AWREADY is held low after each address
+    // four requests; AWREADY is held low after each address. Pairs reach a
+    // lane one cycle later for each column east of the first, so lane l's
+    // pairs start 3 - l beats into the stream and leave holes elsewhere.
     ref_model::fresh_clear();
     ref_model::build_begin();
-    for (int k = 0; k < 48; k++)
-      for (int l = 0; l < 4; l++) ref_model::build_pair(ref_model::fresh_pair(group_of(base, 4 * k + l), l, 0));
+    for (int k = 0; k < 48 + 3; k++)
+      for (int l = 0; l < 4; l++) begin
+        int index = k - (3 - l);
+        if (index >= 0 && index < 48)
+          ref_model::build_pair(ref_model::fresh_pair(group_of(base, 4 * index + l), l, 0));
+        else
+          ref_model::build_hole();
+      end
     ref_model::build_end();
     mem.aw_hold_cycles = 30;
     run_query("replay_order: bursts ready together, address channel held", 16, base, 4, 1, 1);
@@ -1824,7 +1927,7 @@ module agg_tile_tb;
         forever #(HCLK_PERIOD_NS / 2.0) hclk = ~hclk;
       end
       begin
-        watchdog_us = test_name == "registers" ? 400 : test_name == "reset_min" ? 400 : 200;
+        watchdog_us = test_name == "registers" || test_name == "reset_min" || test_name == "groups" ? 400 : 200;
         #(watchdog_us * 1000.0);
         $display("ERROR @%0.3f ns: watchdog expired in test %s", $realtime, test_name);
         $display("BENCH FAIL");
