@@ -70,9 +70,59 @@ stay open::
    * - mutants, all and control
      - 27 of 32 drawn, 19 of 21
 
-Unchecked
----------
+Own checks
+----------
 
-The project's own checks (flat timing, targets, latency, floorplan, scan
-shift and the four-state run) had not finished when this record was
-written. Their last results are on the layouts before the freeze.
+The project's own checks ran on the same build, at commit ``1dc4bec``. The
+first pass found two faults in the checks themselves, both fixed in that
+commit: ``make scan-shift`` could not read the tile's stitch log, which since
+the scan change reports lane chain 6 through 14 lane segments with lane chain
+7 behind it, and ``make check-targets`` found no port clock reports, which
+nothing in ``make signoff`` built before it. After the fixes every check
+passes, and each failing case fails as intended.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``flat-timing``
+     - no negative slack; setup +34.9 ps (func, SS), hold +11.0 ps (func, FF)
+   * - ``check-targets``
+     - 4 pass: utilisation 52.9%, SLVT 0.3% (lane) and 2.8% (tile), drop
+       0.28% + 1.02%; 251,905 placed cells against about 208,000 (reported)
+   * - ``check-targets-bad``
+     - fails as intended with the lane's drop set to 3.5% (4.52% in all)
+   * - ``check-latency``
+     - worst 8 cycles over 45 pairs, limit 9
+   * - ``check-latency-bad``
+     - fails as intended at a limit of 7 cycles
+   * - ``check-floorplan``, ``-bad``
+     - passes; a mirrored top-row lane fails as intended
+   * - ``scan-shift``
+     - lane: 8 chains of 739 to 744 flops; tile: 8 chains, 663 to 11,939
+       flops; no mismatch
+   * - ``scan-shift-bad``
+     - a cut lane chain fails (140 mismatches on chain 6)
+   * - ``four-state``
+     - no control output unknown after reset; the seeded fault
+       (``xprop_skid_valid_reset``) is detected
+
+Flat timing, with each lane's netlist and parasitics linked under its
+instance::
+
+        mode     corner   setup WS  setup TNS    hold WS   hold TNS  setup out   hold out   setup in    hold in
+        func       slow       34.9        0.0       30.6        0.0      185.9       61.2      293.9      125.7
+        func       fast      255.8        0.0       11.0        0.0      583.1       32.1      627.3       60.3
+       shift       slow      765.8        0.0       30.6        0.0     9344.0       99.5     9182.9      125.7
+       shift       fast      877.1        0.0       11.0        0.0     9624.9       49.7     9524.5       60.3
+
+Clock arrivals at the port registers and between levels (``make
+clocks-lane clocks-tile``): skew at the lane's 672 port registers is 24.5 ps
+(SS) and 9.5 ps (FF), at the tile's 631 it is 51.9 ps and 31.3 ps. The lanes'
+registers are clocked between 32.5 ps before and 10.2 ps after the spine's
+mean of 577.3 ps at SS.
+
+The tile's scan chain 6 holds 11,939 flops, since it carries lane chains 6
+and 7 of every lane, so shift time is set by it rather than by the 6,767 of
+the others.
