@@ -1,18 +1,19 @@
 Whole sign-off from a clean checkout
 ====================================
 
-``make signoff THREADS=8 SIGNOFF_CORES=8 SIGNOFF_RUN_FLAGS=--record`` ran in
-a clean clone of commit ``de1db22``, which holds the frozen RTL
-(``f5cfaf8``) and the flow of the present layouts. It rebuilt the lane and
-the tile to GDS and views, ran the whole sign-off on the lane and then the
-tile, and would then run the project's own checks. The lane and the tile
-rebuilt to the same instance counts as the working tree (31,514 and 66,307
-cells).
+``make signoff THREADS=8 SIGNOFF_CORES=8 SIGNOFF_RUN_FLAGS=--record`` ran
+twice, each time in a clean clone. The first run, on commit ``de1db22``,
+built the frozen RTL (``f5cfaf8``) and the present layouts to GDS and views
+and ran both levels' sign-off. The second, on commit ``cd07045``, adds the
+bench changes for the surviving mutants and the fixes to two of the
+project's own checks, and is the run that the README quotes. Both rebuilt
+the lane and the tile to the same DEF, byte for byte (31,514 and 66,307
+cells), and wrote the same figures to ``runs/signoff.csv``.
 
 Lane
 ----
 
-SIGNOFF OPEN: 27 checks pass, and only the goals stay open::
+SIGNOFF OPEN in both runs: 27 checks pass, and only the goals stay open::
 
   OPEN  goals        2 of 4 items passed, 0 s
   SIGNOFF OPEN agg_lane (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
@@ -39,24 +40,20 @@ SIGNOFF OPEN: 27 checks pass, and only the goals stay open::
    * - replay rate
      - 3.319
 
-The run recorded the lane's row of ``runs/signoff.csv``.
-
 Tile
 ----
 
-SIGNOFF FAIL on pending rows alone: 26 checks pass. DRC found no marker and
-record wrote the tile's 19 figures, but both failed because the pending list
-still named their old items; those rows are removed since. Levels and goals
-stay open::
+SIGNOFF OPEN in the second run: 27 checks pass, the goals stay open on the
+two rates and levels on the lane's OPEN verdict::
 
-  FAIL  drc          3 of 5 items passed, 2050 s
-          fail pending/rule/M7.W.2: nothing fails under the pending row agg_tile:drc:rule/M7.W.2: remove the row
-  PASS  slack        36 of 36 items passed, 2922 s
-  PASS  ir           2 of 2 items passed, 4404 s
-  PASS  clocks       16 of 16 items passed, 5327 s
-  FAIL  record       0 of 1 items passed, 0 s
-          fail pending/*: nothing fails under the pending row agg_tile:record: remove the row
-  SIGNOFF FAIL agg_tile (not signed off): 26 passed; failed: drc, record; open: levels, goals; not applicable: frozen, antenna, rebuilt, faults
+  PASS  mutants      2 of 2 items passed, 575 s
+  PASS  drc          3 of 3 items passed, 1948 s
+  PASS  slack        36 of 36 items passed, 2400 s
+  PASS  ir           2 of 2 items passed, 5580 s
+  PASS  routing      6 of 6 items passed, 6222 s
+  OPEN  levels       0 of 1 items passed, 0 s
+  OPEN  goals        3 of 5 items passed, 0 s
+  SIGNOFF OPEN agg_tile (not signed off): 27 passed; open: levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
 
 .. list-table::
    :header-rows: 1
@@ -67,19 +64,29 @@ stay open::
      - +41.6 ps, +10.9 ps
    * - drop, VDD and VSS
      - 1.02%, 1.02%
+   * - power
+     - 425.7 mW
+   * - coverage, lines and branches
+     - 99.8%, 99.5%
    * - mutants, all and control
-     - 27 of 32 drawn, 19 of 21
+     - 30 of 30, 20 of 20
+
+The first run's tile verdict was SIGNOFF FAIL on the pending list alone:
+DRC found no marker and record wrote the tile's figures, but both failed
+because the list still named their old items (two DRC rules and the record
+row). Those rows were removed, and a tile-only run on the same build at
+commit ``1dc4bec`` gave SIGNOFF OPEN with 27 checks passing.
 
 Own checks
 ----------
 
-The project's own checks ran on the same build, at commit ``1dc4bec``. The
-first pass found two faults in the checks themselves, both fixed in that
-commit: ``make scan-shift`` could not read the tile's stitch log, which since
-the scan change reports lane chain 6 through 14 lane segments with lane chain
-7 behind it, and ``make check-targets`` found no port clock reports, which
-nothing in ``make signoff`` built before it. After the fixes every check
-passes, and each failing case fails as intended.
+The project's own checks ran at the end of the second run and all passed.
+A first pass on the first run's build had found two faults in the checks
+themselves, both fixed in commit ``1dc4bec``: ``make scan-shift`` could not
+read the tile's stitch log, which since the scan change reports lane chain 6
+through 14 lane segments with lane chain 7 behind it, and ``make
+check-targets`` found no port clock reports, which nothing in ``make
+signoff`` built before it. Each failing case fails as intended.
 
 .. list-table::
    :header-rows: 1

@@ -92,3 +92,23 @@ that sign-off judges.
      - 0
      - see the record
      - 129,769 die, about 9,700 cells, 71,940 lanes
+   * - 2026-12-23
+     - ``2026-12-23-make-signoff.rst``
+     - ``agg_lane``, frozen RTL, clean checkout
+     - GDS, views, sign-off
+     - +295.0 ps
+     - 0
+     - +10.9 ps
+     - 0
+     - 0
+     - 11,642 die, 4,633 cells
+   * - 2026-12-23
+     - ``2026-12-23-make-signoff.rst``
+     - ``agg_tile``, frozen RTL, clean checkout
+     - GDS, views, sign-off, own checks
+     - +41.6 ps
+     - 0
+     - +10.9 ps
+     - 0
+     - 0
+     - 165,633 die, 9,311 cells
