@@ -443,7 +443,14 @@ sign-off read 7.7% on VDD and 9.1% on VSS there. The lane's abstract
 therefore gives each supply strap as abutting pieces of 5.4 um, the M6
 pitch over the lanes (``flow/lib/clip_abstract.py``), so that the current
 enters along the strap as the lane's rails draw it. The metal is
-unchanged. With those pieces, M7 at 0.544 um every 5.4 um and the mesh at
+unchanged. The joints lie on multiples of 5.4 um from the lane's origin.
+The lanes stand on the same 5.4 um grid in both rows, so no M6 strap of
+the tile crosses a joint, where the grid generator would leave out its
+via. Pieces of equal length (29 of 5.243 um on the 152.064 um lane) had
+drifted across runs of four or five M6 straps, which lost 574 of the 5,488
+crossings between the M6 straps and the lanes' M5 straps, most of them on
+VDD in the bottom row. The grid script now counts the crossings of every
+lane and stops on one without a via. With those pieces, M7 at 0.544 um every 5.4 um and the mesh at
 10.8 um, sign-off read 1.16% on VDD and 1.19% on VSS on an earlier 7-lane
 tile of 394.56 x 328.90 um. The figures of the present tile are in the
 README.

@@ -75,3 +75,53 @@ foreach {net type} {VDD POWER VSS GROUND} {
         }
     }
 }
+
+# lane joints: every M6 strap across a lane must reach each of the lane's M5 straps of its net, since the grid
+# generator leaves out a via that would cross a joint between two of the lane's pin shapes
+set missing_vias 0
+foreach inst [instances_of $lane_master] {
+    set lane_box [$inst getBBox]
+    foreach net {VDD VSS} {
+        set straps {}
+        foreach mterm [[$inst getMaster] getMTerms] {
+            if {[$mterm getName] ne $net} continue
+            foreach mpin [$mterm getMPins] {
+                foreach shape [$mpin getGeometry] {
+                    if {[[$shape getTechLayer] getName] eq "M5"} {
+                        dict set straps [expr {([$shape xMin] + [$shape xMax]) / 2}] 1
+                    }
+                }
+            }
+        }
+        set rows {}
+        set vias {}
+        foreach swire [[$block findNet $net] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box yMin] < [$lane_box yMin] || [$box yMax] > [$lane_box yMax]} continue
+                if {[$box isVia]} {
+                    set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+                    if {[[$via getBottomLayer] getName] eq "M5" && [$box xMin] >= [$lane_box xMin] && [$box xMax] <= [$lane_box xMax]} {
+                        lappend vias [expr {([$box yMin] + [$box yMax]) / 2}]
+                    }
+                } elseif {[[$box getTechLayer] getName] eq "M6" && [$box xMin] <= [$lane_box xMin] && [$box xMax] >= [$lane_box xMax]} {
+                    lappend rows [list [$box yMin] [$box yMax]]
+                }
+            }
+        }
+        set joined 0
+        foreach row $rows {
+            lassign $row low high
+            set count 0
+            foreach y $vias {
+                if {$y >= $low && $y <= $high} {
+                    incr count
+                }
+            }
+            set joined [expr {$joined + min($count, [dict size $straps])}]
+        }
+        set expected [expr {[llength $rows] * [dict size $straps]}]
+        puts [format "%s %s: %d of %d strap crossings joined" [$inst getName] $net $joined $expected]
+        incr missing_vias [expr {$expected - $joined}]
+    }
+}
+fail_if $missing_vias "crossings of M6 straps and lane supply straps without a via"

@@ -62,6 +62,10 @@ set hold_margin 12
 # Detailed routes through the spine came out up to 22% slower in slew than their global routes (0.39 ns at SS on
 # an inverter's 48 um net, against a limit of 0.32 ns), so repair at global route keeps a margin in percent.
 set repair_slew_margin 25
+# Some routes through the channel between the lane rows detoured far beyond that (205 um of wire on a net whose pins
+# lie 72 um apart, 338 ps at a lane pin against the kit's 320 ps), so the final stage mends slew on the extracted
+# wires against the kit's limit less 10%.
+set routed_max_slew_ps 288
 set eco_setup_margin 5
 set eco_hold_margin 5
 # port paths, against the reference register that sign-off picks (constraints/agg_tile_common.sdc)

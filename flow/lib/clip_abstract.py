@@ -1,4 +1,5 @@
 import argparse
+import math
 import re
 import sys
 
@@ -43,7 +44,7 @@ def main():
     text = text[:start] + "\n".join(lines) + text[end:]
     if args.supply_piece > 0:
         text, pieces = split_supply(text, args.supply_piece)
-        print(f"supply straps given as {pieces} pieces of at most {args.supply_piece:g} um")
+        print(f"supply straps given as {pieces} pieces, joined at multiples of {args.supply_piece:g} um")
 
     with open(args.out, "w") as out:
         out.write(text)
@@ -52,6 +53,9 @@ def main():
 
 # The drop analysis draws a block's current at the centre of each of its supply pin shapes. A strap given as one shape
 # then takes the whole current at its middle, so each strap is given as abutting pieces along its length instead.
+# The joints lie on multiples of the piece from the block's origin, the pitch of the parent's straps across it: the
+# grid generator puts no via on a strap that crosses a joint, and pieces of equal length drifted across whole runs of
+# the parent's straps.
 def split_supply(text, piece):
     pin = None
     pieces = 0
@@ -66,14 +70,17 @@ def split_supply(text, piece):
         if rect and pin in ("VDD", "VSS"):
             x0, y0, x1, y1 = (float(rect.group(i)) for i in range(2, 6))
             vertical = y1 - y0 >= x1 - x0
-            length = (y1 - y0) if vertical else (x1 - x0)
-            count = max(1, int(-(-length // piece)))
-            for index in range(count):
-                low = (y0 if vertical else x0) + length * index / count
-                high = (y0 if vertical else x0) + length * (index + 1) / count
+            start, end = (y0, y1) if vertical else (x0, x1)
+            joints = [start]
+            step = math.floor(start / piece + 1e-9) + 1
+            while step * piece < end - 1e-9:
+                joints.append(step * piece)
+                step += 1
+            joints.append(end)
+            for low, high in zip(joints, joints[1:]):
                 box = (x0, low, x1, high) if vertical else (low, y0, high, y1)
                 lines.append(rect.group(1) + " ".join(f"{v:.3f}" for v in box) + " ;")
-            pieces += count
+            pieces += len(joints) - 1
             continue
         lines.append(line)
     if not pieces:
