@@ -102,3 +102,18 @@ gate-checks-bad:
 	patch -s -d $(BUILD)/gating_bad_rtl -p1 < tests/cases/lane_spill_gate_open.patch
 	@if tests/gating/run_gate_checks.sh $(BUILD)/gating_bad $(BUILD)/gating_bad_rtl/rtl/lane; then \
 	    echo "error: the gate checks passed a spill gate held open"; exit 1; fi
+
+# the power sources in the tile's sign-off configurations equal the bump points that the drop script wrote for the
+# routed tile, and a configuration with one point moved fails
+.PHONY: check-power-sources check-power-sources-bad
+CHECK_POWER_SOURCES = python3 scripts/check_power_sources.py --written $(TILE)/reports/ir_sources.toml
+
+check-power-sources: $(TILE)/reports/ir_drop.rpt
+	$(CHECK_POWER_SOURCES) --config signoff/agg_tile.toml signoff/agg_tile_eco.toml
+
+check-power-sources-bad: $(TILE)/reports/ir_drop.rpt tests/cases/power_source_moved.sed
+	@mkdir -p $(TARGETS)
+	sed -E -f tests/cases/power_source_moved.sed signoff/agg_tile.toml > $(TARGETS)/power_source_moved.toml
+	@if $(CHECK_POWER_SOURCES) --config $(TARGETS)/power_source_moved.toml > $(TARGETS)/power_source_moved.txt; then \
+	    echo "error: the check passed a moved power source"; exit 1; fi
+	@grep -E "^FAIL .* VDD: .* 1 not written, 1 missing" $(TARGETS)/power_source_moved.txt

@@ -7,7 +7,8 @@ below was shown with a failing case, and the plan was fixed before the
 specification and the RTL were written. DR-12 to DR-16 come from a second
 review of the fixed plan. Their fixes are stated in :doc:`interface` and
 :doc:`spec`. DR-19 to DR-26 come from a review of both routed levels at RTL
-freeze.
+freeze. DR-27 to DR-29 come from the tile's failures in a whole sign-off
+run of the new outline.
 
 Testbench runs are selected with ``+test=NAME``. Physical findings are
 covered by the floorplan check and by the run records in ``runs/``.
@@ -310,3 +311,33 @@ covered by the floorplan check and by the run records in ``runs/``.
        it, and the tile and its sign-off read the lane's own abstract.
      - The tile's routes and sign-off on the lane's views, and the clip
        count in the views log.
+   * - DR-27
+     - The lane's abstract split each supply strap into 29 pieces of equal
+       length, whose joints drifted across the tile's 5.4 um M6 pitch. The
+       grid generator put no via where an M6 strap crossed a joint, which
+       left 574 crossings open, and the layout tool read 2.51% of drop on
+       VDD against the tile's 2.0%.
+     - high
+     - The joints lie on multiples of 5.4 um from the lane's origin, and
+       the grid script counts the crossings of every lane and stops on an
+       open one.
+     - The crossing count in the floorplan log, which reported 574 open
+       crossings on the earlier layout, and the tile's drop check.
+   * - DR-28
+     - Detailed routes through the channel between the lane rows detoured
+       up to three times their pins' span, and nine pins missed the slew
+       limit at SS (0.330 ns against 0.320 ns), past the 25% margin of
+       repair at global route.
+     - medium
+     - The tile's final stage mends slew on the extracted wires against
+       the kit's limit less 10%, then routes and extracts again.
+     - The tile's electrical check.
+   * - DR-29
+     - The tile's sign-off configuration kept the bump points of an earlier
+       outline, so the drop check could not measure the new one.
+     - medium
+     - ``make check-power-sources`` compares the points of both tile
+       configurations with those that the drop script writes for the
+       routed tile, and fails on a configuration with one point moved.
+     - ``check-power-sources`` and ``check-power-sources-bad`` in
+       ``make signoff``.

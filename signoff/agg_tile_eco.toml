@@ -43,134 +43,110 @@ sources.VDD = [
     ["M9", 192.400, 7.800], ["M9", 192.400, 13.800], ["M9", 192.400, 19.800], ["M9", 235.600, 7.800],
     ["M9", 235.600, 13.800], ["M9", 235.600, 19.800], ["M9", 278.800, 7.800], ["M9", 278.800, 13.800],
     ["M9", 278.800, 19.800], ["M9", 322.000, 7.800], ["M9", 322.000, 13.800], ["M9", 322.000, 19.800],
-    ["M9", 365.200, 7.800], ["M9", 365.200, 13.800], ["M9", 365.200, 19.800], ["M9", 408.400, 7.800],
-    ["M9", 408.400, 13.800], ["M9", 408.400, 19.800], ["M9", 19.600, 47.200], ["M9", 19.600, 53.200],
-    ["M9", 19.600, 59.200], ["M9", 62.800, 47.200], ["M9", 62.800, 53.200], ["M9", 62.800, 59.200],
-    ["M9", 106.000, 47.200], ["M9", 106.000, 53.200], ["M9", 106.000, 59.200], ["M9", 149.200, 47.200],
-    ["M9", 149.200, 53.200], ["M9", 149.200, 59.200], ["M9", 192.400, 47.200], ["M9", 192.400, 53.200],
-    ["M9", 192.400, 59.200], ["M9", 235.600, 47.200], ["M9", 235.600, 53.200], ["M9", 235.600, 59.200],
-    ["M9", 278.800, 47.200], ["M9", 278.800, 53.200], ["M9", 278.800, 59.200], ["M9", 322.000, 47.200],
-    ["M9", 322.000, 53.200], ["M9", 322.000, 59.200], ["M9", 365.200, 47.200], ["M9", 365.200, 53.200],
-    ["M9", 365.200, 59.200], ["M9", 408.400, 47.200], ["M9", 408.400, 53.200], ["M9", 408.400, 59.200],
-    ["M9", 19.600, 90.400], ["M9", 19.600, 96.400], ["M9", 19.600, 102.400], ["M9", 62.800, 90.400],
-    ["M9", 62.800, 96.400], ["M9", 62.800, 102.400], ["M9", 106.000, 90.400], ["M9", 106.000, 96.400],
-    ["M9", 106.000, 102.400], ["M9", 149.200, 90.400], ["M9", 149.200, 96.400], ["M9", 149.200, 102.400],
-    ["M9", 192.400, 90.400], ["M9", 192.400, 96.400], ["M9", 192.400, 102.400], ["M9", 235.600, 90.400],
-    ["M9", 235.600, 96.400], ["M9", 235.600, 102.400], ["M9", 278.800, 90.400], ["M9", 278.800, 96.400],
-    ["M9", 278.800, 102.400], ["M9", 322.000, 90.400], ["M9", 322.000, 96.400], ["M9", 322.000, 102.400],
-    ["M9", 365.200, 90.400], ["M9", 365.200, 96.400], ["M9", 365.200, 102.400], ["M9", 408.400, 90.400],
-    ["M9", 408.400, 96.400], ["M9", 408.400, 102.400], ["M9", 19.600, 133.600], ["M9", 19.600, 139.600],
-    ["M9", 19.600, 145.600], ["M9", 62.800, 133.600], ["M9", 62.800, 139.600], ["M9", 62.800, 145.600],
-    ["M9", 106.000, 133.600], ["M9", 106.000, 139.600], ["M9", 106.000, 145.600], ["M9", 149.200, 133.600],
-    ["M9", 149.200, 139.600], ["M9", 149.200, 145.600], ["M9", 192.400, 133.600], ["M9", 192.400, 139.600],
-    ["M9", 192.400, 145.600], ["M9", 235.600, 133.600], ["M9", 235.600, 139.600], ["M9", 235.600, 145.600],
-    ["M9", 278.800, 133.600], ["M9", 278.800, 139.600], ["M9", 278.800, 145.600], ["M9", 322.000, 133.600],
-    ["M9", 322.000, 139.600], ["M9", 322.000, 145.600], ["M9", 365.200, 133.600], ["M9", 365.200, 139.600],
-    ["M9", 365.200, 145.600], ["M9", 408.400, 133.600], ["M9", 408.400, 139.600], ["M9", 408.400, 145.600],
+    ["M9", 365.200, 7.800], ["M9", 365.200, 13.800], ["M9", 365.200, 19.800], ["M9", 19.600, 47.200],
+    ["M9", 19.600, 53.200], ["M9", 19.600, 59.200], ["M9", 62.800, 47.200], ["M9", 62.800, 53.200],
+    ["M9", 62.800, 59.200], ["M9", 106.000, 47.200], ["M9", 106.000, 53.200], ["M9", 106.000, 59.200],
+    ["M9", 149.200, 47.200], ["M9", 149.200, 53.200], ["M9", 149.200, 59.200], ["M9", 192.400, 47.200],
+    ["M9", 192.400, 53.200], ["M9", 192.400, 59.200], ["M9", 235.600, 47.200], ["M9", 235.600, 53.200],
+    ["M9", 235.600, 59.200], ["M9", 278.800, 47.200], ["M9", 278.800, 53.200], ["M9", 278.800, 59.200],
+    ["M9", 322.000, 47.200], ["M9", 322.000, 53.200], ["M9", 322.000, 59.200], ["M9", 365.200, 47.200],
+    ["M9", 365.200, 53.200], ["M9", 365.200, 59.200], ["M9", 19.600, 90.400], ["M9", 19.600, 96.400],
+    ["M9", 19.600, 102.400], ["M9", 62.800, 90.400], ["M9", 62.800, 96.400], ["M9", 62.800, 102.400],
+    ["M9", 106.000, 90.400], ["M9", 106.000, 96.400], ["M9", 106.000, 102.400], ["M9", 149.200, 90.400],
+    ["M9", 149.200, 96.400], ["M9", 149.200, 102.400], ["M9", 192.400, 90.400], ["M9", 192.400, 96.400],
+    ["M9", 192.400, 102.400], ["M9", 235.600, 90.400], ["M9", 235.600, 96.400], ["M9", 235.600, 102.400],
+    ["M9", 278.800, 90.400], ["M9", 278.800, 96.400], ["M9", 278.800, 102.400], ["M9", 322.000, 90.400],
+    ["M9", 322.000, 96.400], ["M9", 322.000, 102.400], ["M9", 365.200, 90.400], ["M9", 365.200, 96.400],
+    ["M9", 365.200, 102.400], ["M9", 19.600, 133.600], ["M9", 19.600, 139.600], ["M9", 19.600, 145.600],
+    ["M9", 62.800, 133.600], ["M9", 62.800, 139.600], ["M9", 62.800, 145.600], ["M9", 106.000, 133.600],
+    ["M9", 106.000, 139.600], ["M9", 106.000, 145.600], ["M9", 149.200, 133.600], ["M9", 149.200, 139.600],
+    ["M9", 149.200, 145.600], ["M9", 192.400, 133.600], ["M9", 192.400, 139.600], ["M9", 192.400, 145.600],
+    ["M9", 235.600, 133.600], ["M9", 235.600, 139.600], ["M9", 235.600, 145.600], ["M9", 278.800, 133.600],
+    ["M9", 278.800, 139.600], ["M9", 278.800, 145.600], ["M9", 322.000, 133.600], ["M9", 322.000, 139.600],
+    ["M9", 322.000, 145.600], ["M9", 365.200, 133.600], ["M9", 365.200, 139.600], ["M9", 365.200, 145.600],
     ["M9", 19.600, 176.800], ["M9", 19.600, 182.800], ["M9", 19.600, 188.800], ["M9", 62.800, 176.800],
     ["M9", 62.800, 182.800], ["M9", 62.800, 188.800], ["M9", 106.000, 176.800], ["M9", 106.000, 182.800],
     ["M9", 106.000, 188.800], ["M9", 149.200, 176.800], ["M9", 149.200, 182.800], ["M9", 149.200, 188.800],
     ["M9", 192.400, 176.800], ["M9", 192.400, 182.800], ["M9", 192.400, 188.800], ["M9", 235.600, 176.800],
     ["M9", 235.600, 182.800], ["M9", 235.600, 188.800], ["M9", 278.800, 176.800], ["M9", 278.800, 182.800],
     ["M9", 278.800, 188.800], ["M9", 322.000, 176.800], ["M9", 322.000, 182.800], ["M9", 322.000, 188.800],
-    ["M9", 365.200, 176.800], ["M9", 365.200, 182.800], ["M9", 365.200, 188.800], ["M9", 408.400, 176.800],
-    ["M9", 408.400, 182.800], ["M9", 408.400, 188.800], ["M9", 19.600, 220.000], ["M9", 19.600, 226.000],
-    ["M9", 19.600, 232.000], ["M9", 62.800, 220.000], ["M9", 62.800, 226.000], ["M9", 62.800, 232.000],
-    ["M9", 106.000, 220.000], ["M9", 106.000, 226.000], ["M9", 106.000, 232.000], ["M9", 149.200, 220.000],
-    ["M9", 149.200, 226.000], ["M9", 149.200, 232.000], ["M9", 192.400, 220.000], ["M9", 192.400, 226.000],
-    ["M9", 192.400, 232.000], ["M9", 235.600, 220.000], ["M9", 235.600, 226.000], ["M9", 235.600, 232.000],
-    ["M9", 278.800, 220.000], ["M9", 278.800, 226.000], ["M9", 278.800, 232.000], ["M9", 322.000, 220.000],
-    ["M9", 322.000, 226.000], ["M9", 322.000, 232.000], ["M9", 365.200, 220.000], ["M9", 365.200, 226.000],
-    ["M9", 365.200, 232.000], ["M9", 408.400, 220.000], ["M9", 408.400, 226.000], ["M9", 408.400, 232.000],
-    ["M9", 84.400, 263.200], ["M9", 84.400, 269.200], ["M9", 84.400, 275.200], ["M9", 127.600, 263.200],
-    ["M9", 127.600, 269.200], ["M9", 127.600, 275.200], ["M9", 170.800, 263.200], ["M9", 170.800, 269.200],
-    ["M9", 170.800, 275.200], ["M9", 214.000, 263.200], ["M9", 214.000, 269.200], ["M9", 214.000, 275.200],
-    ["M9", 257.200, 263.200], ["M9", 257.200, 269.200], ["M9", 257.200, 275.200], ["M9", 300.400, 263.200],
-    ["M9", 300.400, 269.200], ["M9", 300.400, 275.200], ["M9", 343.600, 263.200], ["M9", 343.600, 269.200],
-    ["M9", 343.600, 275.200], ["M9", 386.800, 263.200], ["M9", 386.800, 269.200], ["M9", 386.800, 275.200],
-    ["M9", 430.000, 263.200], ["M9", 430.000, 269.200], ["M9", 430.000, 275.200], ["M9", 84.400, 306.400],
-    ["M9", 84.400, 312.400], ["M9", 84.400, 318.400], ["M9", 127.600, 306.400], ["M9", 127.600, 312.400],
-    ["M9", 127.600, 318.400], ["M9", 170.800, 306.400], ["M9", 170.800, 312.400], ["M9", 170.800, 318.400],
-    ["M9", 214.000, 306.400], ["M9", 214.000, 312.400], ["M9", 214.000, 318.400], ["M9", 257.200, 306.400],
-    ["M9", 257.200, 312.400], ["M9", 257.200, 318.400], ["M9", 300.400, 306.400], ["M9", 300.400, 312.400],
-    ["M9", 300.400, 318.400], ["M9", 343.600, 306.400], ["M9", 343.600, 312.400], ["M9", 343.600, 318.400],
-    ["M9", 386.800, 306.400], ["M9", 386.800, 312.400], ["M9", 386.800, 318.400], ["M9", 430.000, 306.400],
-    ["M9", 430.000, 312.400], ["M9", 430.000, 318.400], ["M9", 84.400, 349.600], ["M9", 84.400, 355.600],
-    ["M9", 84.400, 361.600], ["M9", 127.600, 349.600], ["M9", 127.600, 355.600], ["M9", 127.600, 361.600],
-    ["M9", 170.800, 349.600], ["M9", 170.800, 355.600], ["M9", 170.800, 361.600], ["M9", 214.000, 349.600],
-    ["M9", 214.000, 355.600], ["M9", 214.000, 361.600], ["M9", 257.200, 349.600], ["M9", 257.200, 355.600],
-    ["M9", 257.200, 361.600], ["M9", 300.400, 349.600], ["M9", 300.400, 355.600], ["M9", 300.400, 361.600],
-    ["M9", 343.600, 349.600], ["M9", 343.600, 355.600], ["M9", 343.600, 361.600], ["M9", 386.800, 349.600],
-    ["M9", 386.800, 355.600], ["M9", 386.800, 361.600], ["M9", 430.000, 349.600], ["M9", 430.000, 355.600],
-    ["M9", 430.000, 361.600]
+    ["M9", 365.200, 176.800], ["M9", 365.200, 182.800], ["M9", 365.200, 188.800], ["M9", 73.600, 220.000],
+    ["M9", 73.600, 226.000], ["M9", 73.600, 232.000], ["M9", 116.800, 220.000], ["M9", 116.800, 226.000],
+    ["M9", 116.800, 232.000], ["M9", 160.000, 220.000], ["M9", 160.000, 226.000], ["M9", 160.000, 232.000],
+    ["M9", 203.200, 220.000], ["M9", 203.200, 226.000], ["M9", 203.200, 232.000], ["M9", 246.400, 220.000],
+    ["M9", 246.400, 226.000], ["M9", 246.400, 232.000], ["M9", 289.600, 220.000], ["M9", 289.600, 226.000],
+    ["M9", 289.600, 232.000], ["M9", 332.800, 220.000], ["M9", 332.800, 226.000], ["M9", 332.800, 232.000],
+    ["M9", 376.000, 220.000], ["M9", 376.000, 226.000], ["M9", 376.000, 232.000], ["M9", 73.600, 263.200],
+    ["M9", 73.600, 269.200], ["M9", 73.600, 275.200], ["M9", 116.800, 263.200], ["M9", 116.800, 269.200],
+    ["M9", 116.800, 275.200], ["M9", 160.000, 263.200], ["M9", 160.000, 269.200], ["M9", 160.000, 275.200],
+    ["M9", 203.200, 263.200], ["M9", 203.200, 269.200], ["M9", 203.200, 275.200], ["M9", 246.400, 263.200],
+    ["M9", 246.400, 269.200], ["M9", 246.400, 275.200], ["M9", 289.600, 263.200], ["M9", 289.600, 269.200],
+    ["M9", 289.600, 275.200], ["M9", 332.800, 263.200], ["M9", 332.800, 269.200], ["M9", 332.800, 275.200],
+    ["M9", 376.000, 263.200], ["M9", 376.000, 269.200], ["M9", 376.000, 275.200], ["M9", 73.600, 306.400],
+    ["M9", 73.600, 312.400], ["M9", 73.600, 318.400], ["M9", 116.800, 306.400], ["M9", 116.800, 312.400],
+    ["M9", 116.800, 318.400], ["M9", 160.000, 306.400], ["M9", 160.000, 312.400], ["M9", 160.000, 318.400],
+    ["M9", 203.200, 306.400], ["M9", 203.200, 312.400], ["M9", 203.200, 318.400], ["M9", 246.400, 306.400],
+    ["M9", 246.400, 312.400], ["M9", 246.400, 318.400], ["M9", 289.600, 306.400], ["M9", 289.600, 312.400],
+    ["M9", 289.600, 318.400], ["M9", 332.800, 306.400], ["M9", 332.800, 312.400], ["M9", 332.800, 318.400],
+    ["M9", 376.000, 306.400], ["M9", 376.000, 312.400], ["M9", 376.000, 318.400]
 ]
 sources.VSS = [
-    ["M9", 426.000, 350.200], ["M9", 426.000, 356.200], ["M9", 426.000, 362.200], ["M9", 382.800, 350.200],
-    ["M9", 382.800, 356.200], ["M9", 382.800, 362.200], ["M9", 339.600, 350.200], ["M9", 339.600, 356.200],
-    ["M9", 339.600, 362.200], ["M9", 296.400, 350.200], ["M9", 296.400, 356.200], ["M9", 296.400, 362.200],
-    ["M9", 253.200, 350.200], ["M9", 253.200, 356.200], ["M9", 253.200, 362.200], ["M9", 210.000, 350.200],
-    ["M9", 210.000, 356.200], ["M9", 210.000, 362.200], ["M9", 166.800, 350.200], ["M9", 166.800, 356.200],
-    ["M9", 166.800, 362.200], ["M9", 123.600, 350.200], ["M9", 123.600, 356.200], ["M9", 123.600, 362.200],
-    ["M9", 80.400, 350.200], ["M9", 80.400, 356.200], ["M9", 80.400, 362.200], ["M9", 426.000, 312.320],
-    ["M9", 426.000, 318.320], ["M9", 426.000, 324.320], ["M9", 382.800, 312.320], ["M9", 382.800, 318.320],
-    ["M9", 382.800, 324.320], ["M9", 339.600, 312.320], ["M9", 339.600, 318.320], ["M9", 339.600, 324.320],
-    ["M9", 296.400, 312.320], ["M9", 296.400, 318.320], ["M9", 296.400, 324.320], ["M9", 253.200, 312.320],
-    ["M9", 253.200, 318.320], ["M9", 253.200, 324.320], ["M9", 210.000, 312.320], ["M9", 210.000, 318.320],
-    ["M9", 210.000, 324.320], ["M9", 166.800, 312.320], ["M9", 166.800, 318.320], ["M9", 166.800, 324.320],
-    ["M9", 123.600, 312.320], ["M9", 123.600, 318.320], ["M9", 123.600, 324.320], ["M9", 80.400, 312.320],
-    ["M9", 80.400, 318.320], ["M9", 80.400, 324.320], ["M9", 426.000, 269.120], ["M9", 426.000, 275.120],
-    ["M9", 426.000, 281.120], ["M9", 382.800, 269.120], ["M9", 382.800, 275.120], ["M9", 382.800, 281.120],
-    ["M9", 339.600, 269.120], ["M9", 339.600, 275.120], ["M9", 339.600, 281.120], ["M9", 296.400, 269.120],
-    ["M9", 296.400, 275.120], ["M9", 296.400, 281.120], ["M9", 253.200, 269.120], ["M9", 253.200, 275.120],
-    ["M9", 253.200, 281.120], ["M9", 210.000, 269.120], ["M9", 210.000, 275.120], ["M9", 210.000, 281.120],
-    ["M9", 166.800, 269.120], ["M9", 166.800, 275.120], ["M9", 166.800, 281.120], ["M9", 123.600, 269.120],
-    ["M9", 123.600, 275.120], ["M9", 123.600, 281.120], ["M9", 80.400, 269.120], ["M9", 80.400, 275.120],
-    ["M9", 80.400, 281.120], ["M9", 426.000, 225.920], ["M9", 426.000, 231.920], ["M9", 426.000, 237.920],
-    ["M9", 382.800, 225.920], ["M9", 382.800, 231.920], ["M9", 382.800, 237.920], ["M9", 339.600, 225.920],
-    ["M9", 339.600, 231.920], ["M9", 339.600, 237.920], ["M9", 296.400, 225.920], ["M9", 296.400, 231.920],
-    ["M9", 296.400, 237.920], ["M9", 253.200, 225.920], ["M9", 253.200, 231.920], ["M9", 253.200, 237.920],
-    ["M9", 210.000, 225.920], ["M9", 210.000, 231.920], ["M9", 210.000, 237.920], ["M9", 166.800, 225.920],
-    ["M9", 166.800, 231.920], ["M9", 166.800, 237.920], ["M9", 123.600, 225.920], ["M9", 123.600, 231.920],
-    ["M9", 123.600, 237.920], ["M9", 80.400, 225.920], ["M9", 80.400, 231.920], ["M9", 80.400, 237.920],
-    ["M9", 37.200, 225.920], ["M9", 37.200, 231.920], ["M9", 37.200, 237.920], ["M9", 426.000, 182.720],
-    ["M9", 426.000, 188.720], ["M9", 426.000, 194.720], ["M9", 382.800, 182.720], ["M9", 382.800, 188.720],
-    ["M9", 382.800, 194.720], ["M9", 339.600, 182.720], ["M9", 339.600, 188.720], ["M9", 339.600, 194.720],
-    ["M9", 296.400, 182.720], ["M9", 296.400, 188.720], ["M9", 296.400, 194.720], ["M9", 253.200, 182.720],
-    ["M9", 253.200, 188.720], ["M9", 253.200, 194.720], ["M9", 210.000, 182.720], ["M9", 210.000, 188.720],
-    ["M9", 210.000, 194.720], ["M9", 166.800, 182.720], ["M9", 166.800, 188.720], ["M9", 166.800, 194.720],
-    ["M9", 123.600, 182.720], ["M9", 123.600, 188.720], ["M9", 123.600, 194.720], ["M9", 80.400, 182.720],
-    ["M9", 80.400, 188.720], ["M9", 80.400, 194.720], ["M9", 37.200, 182.720], ["M9", 37.200, 188.720],
-    ["M9", 37.200, 194.720], ["M9", 426.000, 139.520], ["M9", 426.000, 145.520], ["M9", 426.000, 151.520],
-    ["M9", 382.800, 139.520], ["M9", 382.800, 145.520], ["M9", 382.800, 151.520], ["M9", 339.600, 139.520],
-    ["M9", 339.600, 145.520], ["M9", 339.600, 151.520], ["M9", 296.400, 139.520], ["M9", 296.400, 145.520],
-    ["M9", 296.400, 151.520], ["M9", 253.200, 139.520], ["M9", 253.200, 145.520], ["M9", 253.200, 151.520],
-    ["M9", 210.000, 139.520], ["M9", 210.000, 145.520], ["M9", 210.000, 151.520], ["M9", 166.800, 139.520],
-    ["M9", 166.800, 145.520], ["M9", 166.800, 151.520], ["M9", 123.600, 139.520], ["M9", 123.600, 145.520],
-    ["M9", 123.600, 151.520], ["M9", 80.400, 139.520], ["M9", 80.400, 145.520], ["M9", 80.400, 151.520],
-    ["M9", 37.200, 139.520], ["M9", 37.200, 145.520], ["M9", 37.200, 151.520], ["M9", 426.000, 96.320],
-    ["M9", 426.000, 102.320], ["M9", 426.000, 108.320], ["M9", 382.800, 96.320], ["M9", 382.800, 102.320],
-    ["M9", 382.800, 108.320], ["M9", 339.600, 96.320], ["M9", 339.600, 102.320], ["M9", 339.600, 108.320],
-    ["M9", 296.400, 96.320], ["M9", 296.400, 102.320], ["M9", 296.400, 108.320], ["M9", 253.200, 96.320],
-    ["M9", 253.200, 102.320], ["M9", 253.200, 108.320], ["M9", 210.000, 96.320], ["M9", 210.000, 102.320],
-    ["M9", 210.000, 108.320], ["M9", 166.800, 96.320], ["M9", 166.800, 102.320], ["M9", 166.800, 108.320],
-    ["M9", 123.600, 96.320], ["M9", 123.600, 102.320], ["M9", 123.600, 108.320], ["M9", 80.400, 96.320],
-    ["M9", 80.400, 102.320], ["M9", 80.400, 108.320], ["M9", 37.200, 96.320], ["M9", 37.200, 102.320],
-    ["M9", 37.200, 108.320], ["M9", 426.000, 53.120], ["M9", 426.000, 59.120], ["M9", 426.000, 65.120],
-    ["M9", 382.800, 53.120], ["M9", 382.800, 59.120], ["M9", 382.800, 65.120], ["M9", 339.600, 53.120],
-    ["M9", 339.600, 59.120], ["M9", 339.600, 65.120], ["M9", 296.400, 53.120], ["M9", 296.400, 59.120],
-    ["M9", 296.400, 65.120], ["M9", 253.200, 53.120], ["M9", 253.200, 59.120], ["M9", 253.200, 65.120],
-    ["M9", 210.000, 53.120], ["M9", 210.000, 59.120], ["M9", 210.000, 65.120], ["M9", 166.800, 53.120],
-    ["M9", 166.800, 59.120], ["M9", 166.800, 65.120], ["M9", 123.600, 53.120], ["M9", 123.600, 59.120],
-    ["M9", 123.600, 65.120], ["M9", 80.400, 53.120], ["M9", 80.400, 59.120], ["M9", 80.400, 65.120],
-    ["M9", 37.200, 53.120], ["M9", 37.200, 59.120], ["M9", 37.200, 65.120], ["M9", 426.000, 9.920],
-    ["M9", 426.000, 15.920], ["M9", 426.000, 21.920], ["M9", 382.800, 9.920], ["M9", 382.800, 15.920],
-    ["M9", 382.800, 21.920], ["M9", 339.600, 9.920], ["M9", 339.600, 15.920], ["M9", 339.600, 21.920],
-    ["M9", 296.400, 9.920], ["M9", 296.400, 15.920], ["M9", 296.400, 21.920], ["M9", 253.200, 9.920],
-    ["M9", 253.200, 15.920], ["M9", 253.200, 21.920], ["M9", 210.000, 9.920], ["M9", 210.000, 15.920],
-    ["M9", 210.000, 21.920], ["M9", 166.800, 9.920], ["M9", 166.800, 15.920], ["M9", 166.800, 21.920],
-    ["M9", 123.600, 9.920], ["M9", 123.600, 15.920], ["M9", 123.600, 21.920], ["M9", 80.400, 9.920],
-    ["M9", 80.400, 15.920], ["M9", 80.400, 21.920], ["M9", 37.200, 9.920], ["M9", 37.200, 15.920],
-    ["M9", 37.200, 21.920]
+    ["M9", 393.600, 317.800], ["M9", 393.600, 323.800], ["M9", 393.600, 329.800], ["M9", 350.400, 317.800],
+    ["M9", 350.400, 323.800], ["M9", 350.400, 329.800], ["M9", 307.200, 317.800], ["M9", 307.200, 323.800],
+    ["M9", 307.200, 329.800], ["M9", 264.000, 317.800], ["M9", 264.000, 323.800], ["M9", 264.000, 329.800],
+    ["M9", 220.800, 317.800], ["M9", 220.800, 323.800], ["M9", 220.800, 329.800], ["M9", 177.600, 317.800],
+    ["M9", 177.600, 323.800], ["M9", 177.600, 329.800], ["M9", 134.400, 317.800], ["M9", 134.400, 323.800],
+    ["M9", 134.400, 329.800], ["M9", 91.200, 317.800], ["M9", 91.200, 323.800], ["M9", 91.200, 329.800],
+    ["M9", 393.600, 278.912], ["M9", 393.600, 284.912], ["M9", 393.600, 290.912], ["M9", 350.400, 278.912],
+    ["M9", 350.400, 284.912], ["M9", 350.400, 290.912], ["M9", 307.200, 278.912], ["M9", 307.200, 284.912],
+    ["M9", 307.200, 290.912], ["M9", 264.000, 278.912], ["M9", 264.000, 284.912], ["M9", 264.000, 290.912],
+    ["M9", 220.800, 278.912], ["M9", 220.800, 284.912], ["M9", 220.800, 290.912], ["M9", 177.600, 278.912],
+    ["M9", 177.600, 284.912], ["M9", 177.600, 290.912], ["M9", 134.400, 278.912], ["M9", 134.400, 284.912],
+    ["M9", 134.400, 290.912], ["M9", 91.200, 278.912], ["M9", 91.200, 284.912], ["M9", 91.200, 290.912],
+    ["M9", 393.600, 235.712], ["M9", 393.600, 241.712], ["M9", 393.600, 247.712], ["M9", 350.400, 235.712],
+    ["M9", 350.400, 241.712], ["M9", 350.400, 247.712], ["M9", 307.200, 235.712], ["M9", 307.200, 241.712],
+    ["M9", 307.200, 247.712], ["M9", 264.000, 235.712], ["M9", 264.000, 241.712], ["M9", 264.000, 247.712],
+    ["M9", 220.800, 235.712], ["M9", 220.800, 241.712], ["M9", 220.800, 247.712], ["M9", 177.600, 235.712],
+    ["M9", 177.600, 241.712], ["M9", 177.600, 247.712], ["M9", 134.400, 235.712], ["M9", 134.400, 241.712],
+    ["M9", 134.400, 247.712], ["M9", 91.200, 235.712], ["M9", 91.200, 241.712], ["M9", 91.200, 247.712],
+    ["M9", 393.600, 192.512], ["M9", 393.600, 198.512], ["M9", 393.600, 204.512], ["M9", 350.400, 192.512],
+    ["M9", 350.400, 198.512], ["M9", 350.400, 204.512], ["M9", 307.200, 192.512], ["M9", 307.200, 198.512],
+    ["M9", 307.200, 204.512], ["M9", 264.000, 192.512], ["M9", 264.000, 198.512], ["M9", 264.000, 204.512],
+    ["M9", 220.800, 192.512], ["M9", 220.800, 198.512], ["M9", 220.800, 204.512], ["M9", 177.600, 192.512],
+    ["M9", 177.600, 198.512], ["M9", 177.600, 204.512], ["M9", 134.400, 192.512], ["M9", 134.400, 198.512],
+    ["M9", 134.400, 204.512], ["M9", 91.200, 192.512], ["M9", 91.200, 198.512], ["M9", 91.200, 204.512],
+    ["M9", 48.000, 192.512], ["M9", 48.000, 198.512], ["M9", 48.000, 204.512], ["M9", 4.800, 192.512],
+    ["M9", 4.800, 198.512], ["M9", 4.800, 204.512], ["M9", 393.600, 149.312], ["M9", 393.600, 155.312],
+    ["M9", 393.600, 161.312], ["M9", 350.400, 149.312], ["M9", 350.400, 155.312], ["M9", 350.400, 161.312],
+    ["M9", 307.200, 149.312], ["M9", 307.200, 155.312], ["M9", 307.200, 161.312], ["M9", 264.000, 149.312],
+    ["M9", 264.000, 155.312], ["M9", 264.000, 161.312], ["M9", 220.800, 149.312], ["M9", 220.800, 155.312],
+    ["M9", 220.800, 161.312], ["M9", 177.600, 149.312], ["M9", 177.600, 155.312], ["M9", 177.600, 161.312],
+    ["M9", 134.400, 149.312], ["M9", 134.400, 155.312], ["M9", 134.400, 161.312], ["M9", 91.200, 149.312],
+    ["M9", 91.200, 155.312], ["M9", 91.200, 161.312], ["M9", 48.000, 149.312], ["M9", 48.000, 155.312],
+    ["M9", 48.000, 161.312], ["M9", 4.800, 149.312], ["M9", 4.800, 155.312], ["M9", 4.800, 161.312],
+    ["M9", 393.600, 106.112], ["M9", 393.600, 112.112], ["M9", 393.600, 118.112], ["M9", 350.400, 106.112],
+    ["M9", 350.400, 112.112], ["M9", 350.400, 118.112], ["M9", 307.200, 106.112], ["M9", 307.200, 112.112],
+    ["M9", 307.200, 118.112], ["M9", 264.000, 106.112], ["M9", 264.000, 112.112], ["M9", 264.000, 118.112],
+    ["M9", 220.800, 106.112], ["M9", 220.800, 112.112], ["M9", 220.800, 118.112], ["M9", 177.600, 106.112],
+    ["M9", 177.600, 112.112], ["M9", 177.600, 118.112], ["M9", 134.400, 106.112], ["M9", 134.400, 112.112],
+    ["M9", 134.400, 118.112], ["M9", 91.200, 106.112], ["M9", 91.200, 112.112], ["M9", 91.200, 118.112],
+    ["M9", 48.000, 106.112], ["M9", 48.000, 112.112], ["M9", 48.000, 118.112], ["M9", 4.800, 106.112],
+    ["M9", 4.800, 112.112], ["M9", 4.800, 118.112], ["M9", 393.600, 62.912], ["M9", 393.600, 68.912],
+    ["M9", 393.600, 74.912], ["M9", 350.400, 62.912], ["M9", 350.400, 68.912], ["M9", 350.400, 74.912],
+    ["M9", 307.200, 62.912], ["M9", 307.200, 68.912], ["M9", 307.200, 74.912], ["M9", 264.000, 62.912],
+    ["M9", 264.000, 68.912], ["M9", 264.000, 74.912], ["M9", 220.800, 62.912], ["M9", 220.800, 68.912],
+    ["M9", 220.800, 74.912], ["M9", 177.600, 62.912], ["M9", 177.600, 68.912], ["M9", 177.600, 74.912],
+    ["M9", 134.400, 62.912], ["M9", 134.400, 68.912], ["M9", 134.400, 74.912], ["M9", 91.200, 62.912],
+    ["M9", 91.200, 68.912], ["M9", 91.200, 74.912], ["M9", 48.000, 62.912], ["M9", 48.000, 68.912],
+    ["M9", 48.000, 74.912], ["M9", 4.800, 62.912], ["M9", 4.800, 68.912], ["M9", 4.800, 74.912],
+    ["M9", 393.600, 19.712], ["M9", 393.600, 25.712], ["M9", 393.600, 31.712], ["M9", 350.400, 19.712],
+    ["M9", 350.400, 25.712], ["M9", 350.400, 31.712], ["M9", 307.200, 19.712], ["M9", 307.200, 25.712],
+    ["M9", 307.200, 31.712], ["M9", 264.000, 19.712], ["M9", 264.000, 25.712], ["M9", 264.000, 31.712],
+    ["M9", 220.800, 19.712], ["M9", 220.800, 25.712], ["M9", 220.800, 31.712], ["M9", 177.600, 19.712],
+    ["M9", 177.600, 25.712], ["M9", 177.600, 31.712], ["M9", 134.400, 19.712], ["M9", 134.400, 25.712],
+    ["M9", 134.400, 31.712], ["M9", 91.200, 19.712], ["M9", 91.200, 25.712], ["M9", 91.200, 31.712],
+    ["M9", 48.000, 19.712], ["M9", 48.000, 25.712], ["M9", 48.000, 31.712], ["M9", 4.800, 19.712],
+    ["M9", 4.800, 25.712], ["M9", 4.800, 31.712]
 ]
 
 [[inserted]]

@@ -131,11 +131,12 @@ $(TILE)/final.gds: $(TILE)/stamps/gds
 
 # abstract, timing views, netlist, parasitics and constraints, one corner a session
 $(TILE)/stamps/views: $(TILE)/6_final.odb FORCE
-	@scripts/stamp.sh $@ "" $< $(TILE)/final.spef $(wildcard constraints/agg_tile_*.sdc) flow/lib/views.tcl flow/lib/common.tcl
+	@scripts/stamp.sh $@ "" $< $(TILE)/final.spef $(wildcard constraints/agg_tile_*.sdc) flow/lib/views.tcl flow/lib/common.tcl \
+	    $(LANE)/views/agg_lane_typical.lib
 
 $(TILE)/views/agg_tile_%.lib: $(TILE)/stamps/views
 	@echo "$* views of agg_tile"
-	$(tile_env) VIEW_STAGE=6_final VIEW_SPEF=final.spef VIEW_CORNER=$* \
+	$(tile_env) MACRO_TYPICAL_LIBS=$(LANE)/views/agg_lane_typical.lib VIEW_STAGE=6_final VIEW_SPEF=final.spef VIEW_CORNER=$* \
 	$(call run_layout,flow/lib/views.tcl,$(TILE)/logs/views_$*.log)
 
 $(TILE)/views/agg_tile.lef $(TILE)/views/agg_tile.v $(TILE)/views/agg_tile.sdc: $(TILE)/views/agg_tile_slow.lib
@@ -227,7 +228,8 @@ grt-tile: $(TILE)/5_1_grt.odb
 route-tile: $(TILE)/5_route.odb
 final-tile: $(TILE)/6_final.odb
 gds-tile: $(TILE)/final.gds
-views-tile: $(TILE)/views/agg_tile_slow.lib $(TILE)/views/agg_tile_fast.lib $(TILE)/views/agg_tile.lef
+views-tile: $(TILE)/views/agg_tile_slow.lib $(TILE)/views/agg_tile_typical.lib $(TILE)/views/agg_tile_fast.lib \
+    $(TILE)/views/agg_tile.lef
 clocks-tile: $(TILE)/reports/port_clocks.rpt $(TILE)/reports/level_clocks.rpt
 ir-tile: $(TILE)/reports/ir_drop.rpt
 cut-tile: $(TILE)/reports/spine_cut.rpt

@@ -7,7 +7,7 @@ agg_tile_eco_MACRO_LIBS = $(agg_tile_MACRO_LIBS)
 agg_tile_eco_MACRO_FAST_LIBS = $(agg_tile_MACRO_FAST_LIBS)
 eco_env = $(call design_env,agg_tile_eco) ECO_BASE=$(TILE)
 ECO_FILES = $(wildcard flow/agg_tile_eco/*.tcl) $(wildcard constraints/eco/*.sdc) constraints/agg_tile_common.sdc \
-    flow/agg_tile/setup.tcl $(LAYOUT_BASE)
+    flow/agg_tile/setup.tcl $(LAYOUT_BASE) $(wildcard $(PNR_HOOKS)/eco/*.tcl)
 
 # the revision starts from the base's routed tile
 $(ECO)/stamps/6_final: $(TILE)/6_final.odb $(TILE)/final.spef FORCE
@@ -90,10 +90,33 @@ $(ECO_CLOCKS)/compared_bad.txt: $(ECO_CLOCKS)/base.txt tests/cases/eco_clock_buf
 	@mv -f $@.new $@
 	@cat $@
 
-.PHONY: eco signoff-eco check-eco-clocks check-eco-clocks-bad check-eco-lane
+# hand-off views of the revision, one corner a session; the lane master is the base's in both revisions
+$(ECO)/views/agg_tile_eco_%.lib: $(ECO)/6_final.odb $(wildcard constraints/eco/*.sdc) constraints/agg_tile_common.sdc \
+    flow/lib/views.tcl
+	@echo "$* views of agg_tile_eco"
+	$(eco_env) MACRO_TYPICAL_LIBS=$(LANE)/views/agg_lane_typical.lib VIEW_STAGE=6_final VIEW_SPEF=final.spef VIEW_CORNER=$* \
+	$(call run_layout,flow/lib/views.tcl,$(ECO)/logs/views_$*.log)
+
+$(ECO)/views/agg_tile_eco.lef $(ECO)/views/agg_tile_eco.v $(ECO)/views/agg_tile_eco.sdc: $(ECO)/views/agg_tile_eco_slow.lib
+
+# the revision's routed netlist against the unchanged RTL, scan held off
+$(ECO)/eq/passed: $(ECO)/6_final.odb $(TILE)/synth_stages flow/lib/eq_netlist.tcl tools/equivalence.sh $(agg_tile_RTL)
+	@echo "equivalence of agg_tile_eco"
+	@rm -f $@
+	$(eco_env) EQ_STAGE=6_final EQ_NETLIST=$(ECO)/6_final_eq.v \
+	$(call run_layout,flow/lib/eq_netlist.tcl,$(ECO)/logs/eq_netlist.log)
+	tools/equivalence.sh agg_tile $(ECO)/eq $(ECO)/6_final_eq.v $(TILE)/synth_stages \
+	    "$(SLOW_LIBS) $(agg_tile_MACRO_LIBS)" -- $(agg_tile_RTL) > $(ECO)/logs/eq.log 2>&1 \
+	    || { tail -5 $(ECO)/logs/eq.log; exit 1; }
+	@grep -h "$(EQUIVALENCE_VERDICT_PATTERN)" $(ECO)/logs/eq.log | tee $@
+
+.PHONY: eco views-eco eq-eco signoff-eco check-eco-clocks check-eco-clocks-bad check-eco-lane
 
 eco: $(ECO)/final.gds $(ECO)/agg_tile_eco.png $(ECO)/reports/timing_func.rpt $(ECO)/reports/timing_shift.rpt \
     $(ECO)/reports/lane.txt
+
+views-eco: $(foreach corner,slow typical fast,$(ECO)/views/agg_tile_eco_$(corner).lib)
+eq-eco: $(ECO)/eq/passed
 
 check-eco-clocks: $(ECO_CLOCKS)/compared.txt
 check-eco-clocks-bad: $(ECO_CLOCKS)/compared_bad.txt

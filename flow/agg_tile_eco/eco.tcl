@@ -204,9 +204,10 @@ foreach entry $ports {
 extract_and_read $results/6_final_moved.spef
 report_slacks "pins moved"
 
-# Repairs on the extracted wires, against the memory port's new budget. Setup repair changes a few cells at a
-# time and moves none, and it leaves out its last steps, which would change the clock tree. Hold repair pads no
-# ends that already meet the margin, which it would otherwise do for hundreds of them.
+# Repairs on the extracted wires, against the memory port's new budget. Setup repair leaves out its last steps,
+# which would change the clock tree. The layout tool's hook can hold a gentler repair, which changes a few cells at
+# a time and moves none, and pads no hold ends that already meet the margin: the plain repair resized 4,614 cells
+# and added 2,479, over the 2% allowed.
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     set setup_missed [expr {[worst_slack -max] < $eco_setup_margin}]
     set hold_missed [expr {[worst_slack -min] < $eco_hold_margin}]
@@ -215,12 +216,13 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
     global_route -start_incremental
     set old_nets [net_connections]
-    if {$setup_missed} {
-        repair_timing -setup -setup_margin $eco_setup_margin -few_cells -skip_cell_moves -skip_last_gasp \
-            -skip_gate_cloning
+    set eco_repaired 0
+    flow_hook eco/repair
+    if {!$eco_repaired && $setup_missed} {
+        repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_gate_cloning
     }
-    if {$hold_missed} {
-        repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
+    if {!$eco_repaired && $hold_missed} {
+        repair_timing -hold -hold_margin $eco_hold_margin
     }
     legalise_changed $before {}
     reroute_changed $old_nets {}

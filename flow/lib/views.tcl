@@ -11,6 +11,8 @@ foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEFS) [flow_setting MACRO_LEFS]
 set macro_libs [flow_setting MACRO_LIBS]
 if {$corner eq "fast"} {
     set macro_libs [flow_setting MACRO_FAST_LIBS $macro_libs]
+} elseif {$corner eq "typical"} {
+    set macro_libs [flow_setting MACRO_TYPICAL_LIBS $macro_libs]
 }
 foreach lib [concat $::env([string toupper $corner]_LIBS) $macro_libs] {
     read_liberty $lib
