@@ -315,9 +315,9 @@ covered by the floorplan check and by the run records in ``runs/``.
      - The lane's abstract split each supply strap into 29 pieces of equal
        length, whose joints drifted across the tile's 5.4 um M6 pitch. The
        grid generator put no via where an M6 strap crossed a joint, which
-       left 574 crossings open, and the layout tool read 2.51% of drop on
-       VDD against the tile's 2.0%.
-     - high
+       left 574 crossings open. The layout tool read 2.51% of drop on VDD
+       against the tile's 2.0%, and sign-off 1.37%.
+     - medium
      - The joints lie on multiples of 5.4 um from the lane's origin, and
        the grid script counts the crossings of every lane and stops on an
        open one.
