@@ -1,6 +1,8 @@
 #!/bin/bash
 # equivalence of a layout netlist (scan off, scan outputs removed) against the RTL
 # usage: tools/equivalence.sh TOP WORK NETLIST STAGES LIBS -- RTL files
+# EQ_BLACKBOXES names modules that the netlist holds as macros, EQ_CLOCKS the clocks (default clk), EQ_CONSTANTS the
+# held inputs (default scan_en=0) and EQ_RESETS the resets, both as NAME=VALUE; EQ_OPTIONS holds further job lines
 set -euo pipefail
 top=$1 work=$2 netlist=$3 stages=$4 libs=$5
 shift 6
@@ -16,10 +18,21 @@ lib_args=()
 for lib in $libs; do
     lib_args+=(--lib "$lib")
 done
-gatesyn ref --top "$top" "${lib_args[@]}" --remove-port scan_out --findings "$work/in/ref.found" \
+box_args=()
+for box in ${EQ_BLACKBOXES:-}; do
+    box_args+=(--blackbox "$box")
+done
+gatesyn ref --top "$top" "${lib_args[@]}" "${box_args[@]}" --remove-port scan_out --findings "$work/in/ref.found" \
     -o "$work/in/ref.v" "$@" > "$work/ref.log" 2>&1
 
 lib_list=$(printf "'%s', " $libs)
+clock_list=$(printf "'%s', " ${EQ_CLOCKS:-clk})
+constants="{$(printf '%s, ' ${EQ_CONSTANTS:-scan_en=0} | sed -E 's/=/: /g; s/, $//')}"
+resets=
+if [ -n "${EQ_RESETS:-}" ]; then
+    resets="reset: {$(printf '%s, ' ${EQ_RESETS} | sed -E 's/=/: /g; s/, $//')}
+reset_cycles: ${EQ_RESET_CYCLES:-16}"
+fi
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -30,8 +43,10 @@ liberty_files: [${lib_list%, }]
 mode: replace
 golden_x: free
 coarse_cells: true
-clock: ['clk']
-constants: {scan_en: 0}
+clock: [${clock_list%, }]
+constants: $constants
+$resets
+${EQ_OPTIONS:-}
 hints: ['in/stages']
 threads: ${THREADS:-4}
 budget_wall_s: ${EQ_WALL_SECONDS:-1800}
