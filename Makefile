@@ -245,7 +245,7 @@ $$($(1)_B)/eq/passed: $$($(1)_B)/stamps/eq
 	$$(call design_env,$(1)) EQ_STAGE=3_place EQ_NETLIST=$$($(1)_B)/3_place_eq.v \
 	$$(call run_layout,flow/lib/eq_netlist.tcl,$$($(1)_B)/logs/eq_netlist.log)
 	tools/equivalence.sh $(1) $$($(1)_B)/eq $$($(1)_B)/3_place_eq.v $$($(1)_B)/synth_stages \
-	    "$$(SLOW_LIBS) $$($(1)_MACRO_LIBS)" -- $$($(1)_RTL) > $$($(1)_B)/logs/eq.log 2>&1 \
+	    "$$(SLOW_LIBS) $$(abspath $$($(1)_MACRO_LIBS))" -- $$($(1)_RTL) > $$($(1)_B)/logs/eq.log 2>&1 \
 	    || { tail -5 $$($(1)_B)/logs/eq.log; exit 1; }
 	@grep -h "$$(EQUIVALENCE_VERDICT_PATTERN)" $$($(1)_B)/logs/eq.log | tee $$@
 endef

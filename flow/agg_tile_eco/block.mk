@@ -105,8 +105,10 @@ $(ECO)/eq/passed: $(ECO)/6_final.odb $(TILE)/synth_stages flow/lib/eq_netlist.tc
 	@rm -f $@
 	$(eco_env) EQ_STAGE=6_final EQ_NETLIST=$(ECO)/6_final_eq.v \
 	$(call run_layout,flow/lib/eq_netlist.tcl,$(ECO)/logs/eq_netlist.log)
+	EQ_BLACKBOXES=agg_lane EQ_CLOCKS="clk hclk" EQ_CONSTANTS="scan_en=0 test_mode=0" EQ_RESETS="rst_n=0 hresetn=0" \
+	EQ_OPTIONS="$$(printf 'registers: paired\npolarity: either\ncontrols: plain\nunset_registers: chosen_after_reset')" EQ_WALL_SECONDS=3600 \
 	tools/equivalence.sh agg_tile $(ECO)/eq $(ECO)/6_final_eq.v $(TILE)/synth_stages \
-	    "$(SLOW_LIBS) $(agg_tile_MACRO_LIBS)" -- $(agg_tile_RTL) > $(ECO)/logs/eq.log 2>&1 \
+	    "$(SLOW_LIBS) $(abspath $(agg_tile_MACRO_LIBS))" -- $(agg_tile_RTL) > $(ECO)/logs/eq.log 2>&1 \
 	    || { tail -5 $(ECO)/logs/eq.log; exit 1; }
 	@grep -h "$(EQUIVALENCE_VERDICT_PATTERN)" $(ECO)/logs/eq.log | tee $@
 
