@@ -2,7 +2,7 @@
 # equivalence of a layout netlist (scan off, scan outputs removed) against the RTL
 # usage: tools/equivalence.sh TOP WORK NETLIST STAGES LIBS -- RTL files
 # EQ_BLACKBOXES names modules that the netlist holds as macros, EQ_CLOCKS the clocks (default clk), EQ_CONSTANTS the
-# held inputs (default scan_en=0) and EQ_RESETS the resets, both as NAME=VALUE; EQ_OPTIONS holds further job lines
+# held inputs (default scan_en=0) and EQ_RESETS the resets, both as NAME=VALUE
 set -euo pipefail
 top=$1 work=$2 netlist=$3 stages=$4 libs=$5
 shift 6
@@ -46,7 +46,6 @@ coarse_cells: true
 clock: [${clock_list%, }]
 constants: $constants
 $resets
-${EQ_OPTIONS:-}
 hints: ['in/stages']
 threads: ${THREADS:-4}
 budget_wall_s: ${EQ_WALL_SECONDS:-1800}
