@@ -48,6 +48,9 @@ $(ECO)/agg_tile_eco.png: $(ECO)/final.def scripts/save_image.tcl
 	magick $@.large.png -resize $(agg_tile_IMAGE_WIDTH)x -colors 64 $@
 	@rm -f $@.large.png
 
+doc/images/agg_tile_eco.png: $(ECO)/agg_tile_eco.png
+	cp $< $@
+
 # the lanes of the revision: the base's views and GDS, and the same instances in the same places
 $(ECO)/reports/lane.txt: $(ECO)/final.def $(TILE)/final.def $(agg_tile_MACRO_LEFS) $(agg_tile_MACRO_LIBS) \
     $(agg_tile_MACRO_FAST_LIBS) $(LANE)/final.gds
@@ -106,7 +109,6 @@ $(ECO)/eq/passed: $(ECO)/6_final.odb $(TILE)/synth_stages flow/lib/eq_netlist.tc
 	$(eco_env) EQ_STAGE=6_final EQ_NETLIST=$(ECO)/6_final_eq.v \
 	$(call run_layout,flow/lib/eq_netlist.tcl,$(ECO)/logs/eq_netlist.log)
 	EQ_BLACKBOXES=agg_lane EQ_CLOCKS="clk hclk" EQ_CONSTANTS="scan_en=0 test_mode=0" EQ_RESETS="rst_n=0 hresetn=0" \
-	EQ_OPTIONS="$$(printf 'registers: paired\npolarity: either\ncontrols: plain\nunset_registers: chosen_after_reset')" EQ_WALL_SECONDS=3600 \
 	tools/equivalence.sh agg_tile $(ECO)/eq $(ECO)/6_final_eq.v $(TILE)/synth_stages \
 	    "$(SLOW_LIBS) $(abspath $(agg_tile_MACRO_LIBS))" -- $(agg_tile_RTL) > $(ECO)/logs/eq.log 2>&1 \
 	    || { tail -5 $(ECO)/logs/eq.log; exit 1; }
@@ -114,7 +116,7 @@ $(ECO)/eq/passed: $(ECO)/6_final.odb $(TILE)/synth_stages flow/lib/eq_netlist.tc
 
 .PHONY: eco views-eco eq-eco signoff-eco check-eco-clocks check-eco-clocks-bad check-eco-lane
 
-eco: $(ECO)/final.gds $(ECO)/agg_tile_eco.png $(ECO)/reports/timing_func.rpt $(ECO)/reports/timing_shift.rpt \
+eco: $(ECO)/final.gds doc/images/agg_tile_eco.png $(ECO)/reports/timing_func.rpt $(ECO)/reports/timing_shift.rpt \
     $(ECO)/reports/lane.txt
 
 views-eco: $(foreach corner,slow typical fast,$(ECO)/views/agg_tile_eco_$(corner).lib)
