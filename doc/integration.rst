@@ -11,32 +11,60 @@ register behaviour is in :doc:`interface`, and the floorplan in
 Delivered views
 ---------------
 
-The Makefile builds every view from a clean checkout. Each is delivered
-for the tile and for the lane, in both revisions.
+The Makefile builds every view from a clean checkout (``make signoff``
+builds them all). None is committed. The lane master is the same in both
+revisions: the ECO revision places the base's lane views and GDS, and
+``make check-eco-lane`` checks that its lanes equal the base's.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 16 28 28 28
 
    * - View
-     - Contents
+     - Tile, base revision
+     - Tile, ECO revision
+     - Lane master, both revisions
+   * - make target
+     - ``gds-tile``, ``views-tile``
+     - ``eco``, ``views-eco``
+     - ``gds-lane``, ``views-lane``
    * - GDS
-     - Final layout. The tile's GDS contains the lane master.
-   * - LEF
-     - Abstract with pins, obstructions on M1 to M7 (M1 to M5 for the
-       lane) and power pins.
-   * - Liberty
-     - Timing model per corner: slow (SS, 0.63 V, 100 C) and fast (FF,
-       0.77 V, 0 C).
+     - ``build/agg_tile/final.gds``
+     - ``build/agg_tile_eco/final.gds``
+     - ``build/agg_lane/final.gds``
+   * - LEF abstract
+     - ``build/agg_tile/views/agg_tile.lef``
+     - ``build/agg_tile_eco/views/agg_tile_eco.lef``
+     - ``build/agg_lane/views/agg_lane.lef``
+   * - Liberty, slow, typical and fast
+     - ``build/agg_tile/views/agg_tile_CORNER.lib``
+     - ``build/agg_tile_eco/views/agg_tile_eco_CORNER.lib``
+     - ``build/agg_lane/views/agg_lane_CORNER.lib``
    * - Netlist
-     - Routed Verilog netlist with scan chains stitched.
+     - ``build/agg_tile/views/agg_tile.v``
+     - ``build/agg_tile_eco/views/agg_tile_eco.v``
+     - ``build/agg_lane/views/agg_lane.v``
    * - SPEF
-     - Parasitics extracted from the routed layout.
+     - ``build/agg_tile/views/agg_tile_CORNER.spef``
+     - ``build/agg_tile_eco/views/agg_tile_eco_CORNER.spef``
+     - ``build/agg_lane/views/agg_lane_CORNER.spef``
    * - SDC
-     - Constraints for the ``func`` and ``shift`` modes.
+     - ``build/agg_tile/views/agg_tile.sdc``
+     - ``build/agg_tile_eco/views/agg_tile_eco.sdc``
+     - ``build/agg_lane/views/agg_lane.sdc``
+
+The corners are slow (SS), typical (TT) and fast (FF) of the kit's cell
+libraries. Each Liberty view is written in a session of its own, from the
+``func`` mode's constraints without driving cells, which the model would
+otherwise count into every arc. The SDC view is the ``func`` mode as those
+views were written from it. The kit has one set of extraction rules, so
+the SPEF of every corner holds the same routed parasitics. The abstract of
+the lane gives each supply strap as pieces joined at multiples of 5.4 um,
+the tile's M6 pitch, so that a drop analysis draws the lane's current along
+its straps. Both revisions' tile abstracts name the macro ``agg_tile``.
 
 The kit's SRAM macro has a typical timing view only, so every figure that
-rests on the SRAM arcs, in both corners, is an estimate.
+rests on the SRAM arcs, at every corner, is an estimate.
 
 Clocks and resets
 -----------------
@@ -69,7 +97,54 @@ core reset.
 
 ``clk`` enters at the west end of the spine, and the tile's clock tree
 drives the lane clock pins and the spine registers from there. Its
-insertion delay is part of the tile's Liberty model.
+insertion delay is part of the tile's Liberty model. The mean clock arrival
+at the port registers and the largest departure from it (port skew), from
+sign-off's clock check (the release run for the base and the lane, a run of
+the clock check on the same ECO build for the revision), in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Level
+     - SS
+     - TT
+     - FF
+     - Port skew, SS
+   * - ``clk``
+     - tile, base
+     - 583.7
+     - 443.9
+     - 363.4
+     - 11.9
+   * - ``hclk``
+     - tile, base
+     - 189.4
+     - 142.0
+     - 114.5
+     - 1.3
+   * - ``clk``
+     - tile, ECO
+     - 583.8
+     - 444.0
+     - 363.5
+     - 12.1
+   * - ``hclk``
+     - tile, ECO
+     - 189.4
+     - 142.0
+     - 114.5
+     - 1.3
+   * - ``clk``
+     - lane
+     - 296.7
+     - 221.5
+     - 178.3
+     - 9.3
+
+For the lane the arrival is at its registers from its ``clk`` pin. Paths
+into and out of the lane's SRAM macros rest on their typical view at every
+corner and are estimates.
 
 Scan
 ----
@@ -84,8 +159,9 @@ Port timing
 
 Every port is registered inside the tile, so the budgets below are the
 input and output delays that the chip's paths outside the tile may use.
-All are given against the clock at the tile's clock pin, with a
-``BUFx4_ASAP7_75t_L`` driver on every input and 10 fF on every output.
+Sign-off times them against the mean clock arrival at the port registers
+given above, with a ``BUFx4_ASAP7_75t_L`` driver on every input and 10 fF
+on every output.
 
 .. list-table::
    :header-rows: 1
@@ -106,13 +182,30 @@ All are given against the clock at the tile's clock pin, with a
    * - ``m_axi_*``
      - ``clk``
      - 500 ps (45%)
-     - 610 ps (55%)
+     - 611 ps (55%)
    * - ``ahb_*``
      - ``hclk``
      - 800 ps of 2 ns
      - 800 ps of 2 ns
 
 Setup uncertainty is 33 ps and hold uncertainty 8 ps, with 5% OCV. The
+worst port paths at these budgets, from sign-off's slack check, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Base (release run)
+     - ECO (clock and slack checks on the same build)
+   * - input setup, SS
+     - +24.4 or more (the worst path is inside)
+     - +20.5 (``m_axi_wready``)
+   * - output setup, SS
+     - +194.4 (``m_axi_araddr``)
+     - +78.0 (``m_axi_araddr``)
+   * - output hold, FF
+     - +58.1 (``m_axi_wdata``)
+     - +58.0 (``m_axi_wdata``) The
 test ports are constrained in ``shift`` only, and ``scan_en`` and
 ``test_mode`` are static in ``func``.
 
@@ -164,8 +257,12 @@ sustained workload run.
 ECO revision
 ------------
 
-The ECO revision is a change of the routed base database, with the RTL
-unchanged and proved equivalent to it.
+The ECO revision is a stage on the base's routed tile (``make eco``). Its
+RTL, netlist logic, outline, clock network and lanes are the base's. The
+stage places the result pins anew, moves their port buffers, repairs
+setup and hold on extracted wires against the new memory-port budget,
+and refills. Its routed netlist is proved equivalent to the RTL
+(``make eq-eco``).
 
 .. list-table::
    :header-rows: 1
@@ -174,19 +271,24 @@ unchanged and proved equivalent to it.
    * - Item
      - Change from the base revision
    * - Memory port budget
-     - Input and output delay 610 ps (55%) instead of 500 ps (45%),
-       because the NoC router stop is one tile farther away.
+     - Input and output delay 611 ps (55%) instead of 500 ps (45%),
+       because the NoC router stop is one tile farther away. It is in
+       the revision's own constraints (``constraints/eco/``).
    * - Result pins
-     - Moved from the east edge to the east third of the south edge,
-       because the next operator is relocated.
+     - The 291 ``m_axis_*`` pins move from the east edge (y = 20.4 to
+       58.0 um) to the south edge, x = 361.740 to 403.500 um, 0.144 um
+       apart on M5 and M7 in turn, in their former order from south to
+       north now from west to east. They lie above the packer, whose
+       cells the stage finds by query.
    * - Clock network
      - Unchanged. No clock cell or clock net is touched and no register
-       is added, so clock latencies equal the base revision's.
+       is added (``make check-eco-clocks``), so clock latencies equal the
+       base revision's up to the rerouting of data wires beside the tree.
    * - Data path cells
-     - At most 2% of instances resized, added or moved, in the spine and
-       in the lane master.
+     - At most 2% of the spine's instances resized, added or moved; the
+       lane master is unchanged (``make check-eco-lane``).
    * - Other ports, outline, keep-out, power
      - Unchanged.
 
-The measured before-and-after comparison and the count of disturbed
-instances are in the ECO run record in ``runs/``.
+The measured comparison and the count of disturbed instances are in the
+ECO run record in ``runs/``.
