@@ -14,7 +14,7 @@ levels=${1:-all}
 [ "$levels" = all ] && levels="lane tile"
 
 root=$PWD
-lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
+lib_dir=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}/lib/NLDM
 work=build/verif/scan
 mkdir -p $work
 
