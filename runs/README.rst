@@ -152,3 +152,43 @@ that sign-off judges.
      - 0
      - 0
      - 137,106 die
+   * - 2026-12-24
+     - ``2026-12-24-tile-slew-and-drop.rst``
+     - ``agg_tile``, lane joints on the M6 pitch, slew mended on routed wires
+     - GDS, drop estimate, slew on the final parasitics
+     - +14.9 ps (layout tool)
+     - 0
+     - +5.4 ps (layout tool)
+     - 0
+     - 0 (router)
+     - 137,106 die
+   * - 2026-12-24
+     - ``2026-12-24-release-run.rst``
+     - ``agg_lane``, release run, clean checkout
+     - GDS, views, sign-off (PASS)
+     - +318.4 ps
+     - 0
+     - +10.6 ps
+     - 0
+     - 0
+     - 11,649 die, 4,632 cells
+   * - 2026-12-24
+     - ``2026-12-24-release-run.rst``
+     - ``agg_tile``, release run, clean checkout
+     - GDS, views, sign-off (OPEN on the replay goal), own checks
+     - +24.4 ps
+     - 0
+     - +4.3 ps
+     - 0
+     - 0
+     - 137,106 die, 9,148 cells
+   * - 2026-12-24
+     - ``2026-12-24-eco-revision.rst``
+     - ``agg_tile`` ECO revision on the final base
+     - GDS, views, sign-off of frozen, slack, electrical, constraint, clock and equivalence checks
+     - +20.5 ps
+     - 0
+     - +4.3 ps
+     - 0
+     - 
+     - 137,106 die

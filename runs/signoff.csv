@@ -25,16 +25,16 @@ agg_tile,bench_spill_ingress_pairs_per_cycle,4
 agg_tile,bench_spill_random_records_per_cycle,3.997
 agg_tile,bench_spill_sustained_records_per_cycle,4
 agg_tile,bench_spill_window_records_per_cycle,2.904
-agg_tile,cell_area_um2,9154.49
+agg_tile,cell_area_um2,9147.99
 agg_tile,core_area_um2,137070
 agg_tile,die_area_um2,137106
 agg_tile,excepted_endpoints,832
 agg_tile,exceptions,6
-agg_tile,hold_slack_ns,0.011153
+agg_tile,hold_slack_ns,0.004287
 agg_tile,max_delays_ns,1
 agg_tile,period_ns,1.111
-agg_tile,power_mw,425.075
-agg_tile,setup_slack_ns,0.041026
+agg_tile,power_mw,424.97
+agg_tile,setup_slack_ns,0.024369
 agg_tile,synth_cells,40716
 agg_tile,timed_endpoints,51911
-agg_tile,wire_length_um,901991
+agg_tile,wire_length_um,897801
