@@ -119,8 +119,11 @@ The project's own checks ran in the clone after the tile's sign-off:
      - stopped before simulating: the script read the kit's folder from a
        variable that an interactive shell sets and the run's empty
        environment did not (``FLOW_HOME: unbound variable``). Fixed in
-       ``dc85578`` to use the platform folder that make exports; both were
-       started again in the clone with an empty environment at 08:29.
+       ``dc85578`` to use the platform folder that make exports, and both
+       rerun in the clone with an empty environment: lane chains of 739 to
+       744 flops and tile chains of 7,505 to 7,506 and 663, no mismatch,
+       75.06 us a pattern at 100 MHz; with one lane link tied low, chain 5
+       shows 130 mismatches from cycle 748 and the run fails as it should.
 
 The flat timing's hold at the fast corner (+5.4 ps) lies 1.1 ps above
 sign-off's reading of the tile with its lanes as Liberty views (+4.3 ps);

@@ -42,11 +42,12 @@ byte those of the main build. Its verdicts:
   slack, electrical, constraint, clock, equiv and rtl checks pass
   (`runs/2026-12-24-eco-revision.rst`); the drop, DRC, LVS, routing and bench
   checks of the revision have not been read yet.
-- The project's own checks: flat timing, check-targets, latency, floorplan, power
-  sources, gate checks and four-state pass, and each failing case fails as
-  it should. The scan shift run and its failing case stopped on an unset
-  variable that only an interactive shell had set, not on a chain; the
-  script is fixed in `dc85578` and both are being rerun in the release clone.
+- The project's own checks: all pass, and each failing case fails as it
+  should. The scan shift run and its failing case first stopped on an unset
+  variable of the run's empty environment, not on a chain. The script was
+  fixed in `dc85578`, and both were rerun in the release clone with an empty
+  environment: every chain shifts with no mismatch, and the cut chain is
+  found.
 
 | Target | Specification | Base revision | ECO revision | Source |
 |---|---|---|---|---|
@@ -69,7 +70,7 @@ byte those of the main build. Its verdicts:
 | SLVT share | at most 25% of cells | lane 0.3%, tile 11.4% | | `make check-targets` |
 | static IR drop | lane 1.0%, tile 2.0%, 3% per rail | lane 0.33%, tile 0.98% (VDD) and 0.99% (VSS) | not run | sign-off |
 | slew, capacitance, fanout | the kit's limits | pass at both levels (tile's worst slew 0.2896 ns of 0.32) | pass (same worst) | sign-off |
-| scan | every chain shifts | rerun pending (see above); the run before gave 7 clk chains of 7,505 to 7,506 flops and the hclk chain of 663, 75.06 us a pattern at 100 MHz | not run | `make scan-shift` |
+| scan | every chain shifts | lane 8 chains of 739 to 744 flops; tile 7 clk chains of 7,505 to 7,506 and the hclk chain of 663, no mismatch; 75.06 us a pattern at 100 MHz | not run | `make scan-shift` |
 | coverage | 90% of lines and branches | lane 99.7% / 98.9%, tile 99.8% / 99.5% | | sign-off |
 | mutants | 85% of all, 70% of control | lane 27 of 30, 16 of 20; tile 30 of 30, 20 of 20 | | sign-off |
 | DRC, LVS | no class of error beyond a stock block's | lane and tile clean | not read yet | sign-off |
