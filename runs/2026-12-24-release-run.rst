@@ -135,6 +135,23 @@ ECO revision
 
 The clone built the revision (``make eco``, ``make views-eco``) with the
 same stage log as the main build (2 added, 0 removed, 529 resized, 293
-moved against 1,291) and started its whole sign-off at about 08:10. That
-sign-off had not ended when this record was written. The checks already
-run on the main build's revision are in ``2026-12-24-eco-revision.rst``.
+moved against 1,291) and ran its whole sign-off::
+
+  PASS  drc          3 of 3 items passed, 3730 s
+  PASS  ir           2 of 2 items passed, 4716 s
+  PASS  routing      6 of 6 items passed, 5383 s
+  OPEN  goals        9 of 10 items passed, 0 s
+  SIGNOFF FAIL agg_tile_eco (not signed off): 28 passed; failed: lock; open: goals; not applicable: antenna, rebuilt, faults, record
+
+The lock check failed with "files that are not locked set
+timing.port.against, which moves the locked budgets:
+signoff/agg_tile_eco.toml". The revision's 55% entry for ``m_axi_*``
+repeated ``against = "mean"``, which the locked entry already sets. The
+line was removed after the run, and ``--only lock`` then passed. The entry
+does not bind (``2026-12-24-eco-revision.rst``), so no other check depends
+on it, but the whole revision run has not been repeated with the fix. Its
+figures: setup +20.5 ps, hold +4.3 ps, drop 0.99%, 425.0 mW, cells 2
+added, 0 removed, 529 resized, 360 moved, DRC clean.
+
+``make eq-eco`` then failed without an answer, as listed in
+``signoff/pending``, and ``make signoff`` ended with an error for it.

@@ -163,7 +163,6 @@ input_pct = [0.0, 55.0]
 output_pct = [0.0, 55.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
-against = "mean"
 
 # ports that the specification gives no budget: resets, test ports and clocks, at 40% of their clock at least
 [[timing.port]]

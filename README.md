@@ -19,8 +19,10 @@ Seven lanes were chosen at trial synthesis as the count nearest the planned
 ## Status
 
 Release 1.0 is the commit that carries this README; its layouts and
-figures come from the release run below. Neither revision of `agg_tile` is signed off: each ends
-SIGNOFF OPEN or has not finished it, with every failed item listed in `signoff/pending` with its
+figures come from the release run below. Neither revision of `agg_tile` is
+signed off. The base ends SIGNOFF OPEN on the listed replay miss, and the ECO
+revision ended SIGNOFF FAIL on a configuration fault that is fixed but not
+rerun whole. Every other failed item stands in `signoff/pending` with its
 best figure and cause. `agg_lane` is signed off (SIGNOFF PASS) and serves
 both revisions unchanged. The RTL is the frozen design of `f5cfaf8` with
 one later change, the tile's scan wiring
@@ -37,11 +39,14 @@ byte those of the main build. Its verdicts:
 - `agg_tile`, base revision: SIGNOFF OPEN. 28 checks pass, slew and drop
   among them (both failed in the run before); goals stay open on the replay
   rate, 3.319 against 3.6.
-- `agg_tile`, ECO revision: its whole sign-off in the release run was still running
-  when this README was written. On the same build, sign-off's frozen,
-  slack, electrical, constraint, clock, equiv and rtl checks pass
-  (`runs/2026-12-24-eco-revision.rst`); the drop, DRC, LVS, routing and bench
-  checks of the revision have not been read yet.
+- `agg_tile`, ECO revision: SIGNOFF FAIL on the lock check alone. 28
+  checks pass (frozen, slack, electrical, drop 0.99%, DRC, LVS, routing among
+  them), and goals stay open on the base's replay rate. The lock check failed
+  because the revision's 55% memory-port entry repeated `against = "mean"`,
+  which only a locked file may set. The entry is fixed after the run, and
+  `--only lock` then passed. The whole revision run has not been repeated.
+- The revision's own equivalence check (`make eq-eco`) failed without an
+  answer, as listed.
 - The project's own checks: all pass, and each failing case fails as it
   should. The scan shift run and its failing case first stopped on an unset
   variable of the run's empty environment, not on a chain. The script was
@@ -68,12 +73,12 @@ byte those of the main build. Its verdicts:
 | spine size | about 16,000 cells | 40,660 synthesized, 64,578 in the spine's layout with buffers | | sign-off figures |
 | lane size | about 24,000 cells | 26,361 synthesized | | sign-off |
 | SLVT share | at most 25% of cells | lane 0.3%, tile 11.4% | | `make check-targets` |
-| static IR drop | lane 1.0%, tile 2.0%, 3% per rail | lane 0.33%, tile 0.98% (VDD) and 0.99% (VSS) | not run | sign-off |
+| static IR drop | lane 1.0%, tile 2.0%, 3% per rail | lane 0.33%, tile 0.98% (VDD) and 0.99% (VSS) | 0.99% | sign-off |
 | slew, capacitance, fanout | the kit's limits | pass at both levels (tile's worst slew 0.2896 ns of 0.32) | pass (same worst) | sign-off |
 | scan | every chain shifts | lane 8 chains of 739 to 744 flops; tile 7 clk chains of 7,505 to 7,506 and the hclk chain of 663, no mismatch; 75.06 us a pattern at 100 MHz | not run | `make scan-shift` |
 | coverage | 90% of lines and branches | lane 99.7% / 98.9%, tile 99.8% / 99.5% | | sign-off |
 | mutants | 85% of all, 70% of control | lane 27 of 30, 16 of 20; tile 30 of 30, 20 of 20 | | sign-off |
-| DRC, LVS | no class of error beyond a stock block's | lane and tile clean | not read yet | sign-off |
+| DRC, LVS | no class of error beyond a stock block's | lane and tile clean | clean | sign-off |
 
 Closed: specification and interface (`doc/`), the review table with its
 tests (DR-1 to DR-29), the protocol models (`make model`), the RTL and the
