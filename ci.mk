@@ -25,23 +25,41 @@ ci-early: ci-layout
 
 # the whole sign-off: every level of the base rebuilt to GDS, the sign-off command on the lane and then the tile,
 # and the project's own checks; then the ECO revision from the base's routed tile, its sign-off and its own checks.
-# Every step runs, and the target fails if any of them failed.
+# Every step runs, and the target fails if any of them failed. One whole sign-off runs at a time: the lane's runs
+# beside the tile's flow, and the own checks of both revisions run side by side between the tile's sign-off and the
+# revision's, each group writing its log under $(BUILD)/logs.
 SIGNOFF_OWN_CHECKS := flat-timing check-targets check-targets-bad check-latency check-latency-bad \
     check-floorplan check-floorplan-bad check-power-sources check-power-sources-bad gate-checks gate-checks-bad \
     scan-shift scan-shift-bad four-state
 ECO_OWN_CHECKS := check-eco-clocks check-eco-clocks-bad check-eco-lane eq-eco
+SIGNOFF_LOGS = $(BUILD)/logs
 
 .PHONY: signoff scan-shift scan-shift-bad four-state
 
+# run_checks LOG TARGET...: makes each target in turn, with its output in LOG, and writes "failed: TARGET" for each
+# one that failed; the shell's status is that of the group
+run_checks = { status=0; for check in $(2); do $(MAKE) $$check || { echo "failed: $$check"; status=1; }; done; \
+    exit $$status; } > $(1) 2>&1
+
 signoff:
-	$(MAKE) lane tile
+	$(MAKE) lane
+	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
-	$(SIGNOFF) run signoff/agg_lane.toml $(SIGNOFF_RUN_FLAGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/agg_lane || status=1; \
+	echo "sign-off of agg_lane beside the tile's flow, log in $(SIGNOFF_LOGS)/signoff_agg_lane.log"; \
+	$(SIGNOFF) run signoff/agg_lane.toml $(SIGNOFF_RUN_FLAGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/agg_lane \
+	    > $(SIGNOFF_LOGS)/signoff_agg_lane.log 2>&1 & lane=$$!; \
+	$(MAKE) tile || { echo "failed: tile"; status=1; }; \
+	wait $$lane || status=1; \
+	cat $(SIGNOFF_LOGS)/signoff_agg_lane.log; \
 	$(SIGNOFF) run signoff/agg_tile.toml $(SIGNOFF_RUN_FLAGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/agg_tile || status=1; \
-	for check in $(SIGNOFF_OWN_CHECKS); do $(MAKE) $$check || { echo "failed: $$check"; status=1; }; done; \
-	$(MAKE) eco views-eco || { echo "failed: eco"; status=1; }; \
+	echo "own checks of the base and the revision's flow and checks, side by side, logs in $(SIGNOFF_LOGS)"; \
+	$(call run_checks,$(SIGNOFF_LOGS)/own_checks.log,$(SIGNOFF_OWN_CHECKS)) & own=$$!; \
+	$(call run_checks,$(SIGNOFF_LOGS)/eco_checks.log,eco views-eco $(ECO_OWN_CHECKS)) & eco=$$!; \
+	wait $$own || status=1; \
+	wait $$eco || status=1; \
+	cat $(SIGNOFF_LOGS)/own_checks.log $(SIGNOFF_LOGS)/eco_checks.log; \
+	grep -h "^failed: " $(SIGNOFF_LOGS)/own_checks.log $(SIGNOFF_LOGS)/eco_checks.log || true; \
 	$(SIGNOFF) run signoff/agg_tile_eco.toml $(SIGNOFF_RUN_FLAGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/agg_tile_eco || status=1; \
-	for check in $(ECO_OWN_CHECKS); do $(MAKE) $$check || { echo "failed: $$check"; status=1; }; done; \
 	exit $$status
 
 scan-shift:
