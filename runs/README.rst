@@ -192,3 +192,13 @@ that sign-off judges.
      - 0
      - 
      - 137,106 die
+   * - 2026-12-24
+     - ``2026-12-24-eco-signoff-rerun.rst``
+     - ``agg_tile`` ECO revision, whole sign-off with the fixed configuration
+     - sign-off (OPEN on the base's replay goal)
+     - +20.5 ps
+     - 0
+     - +4.3 ps
+     - 0
+     - 0
+     - 137,106 die

@@ -18,33 +18,40 @@ Seven lanes were chosen at trial synthesis as the count nearest the planned
 
 ## Status
 
-Release 1.0 is the commit that carries this README; its layouts and
-figures come from the release run below. Neither revision of `agg_tile` is
-signed off. The base ends SIGNOFF OPEN on the listed replay miss, and the ECO
-revision ended SIGNOFF FAIL on a configuration fault that is fixed but not
-rerun whole. Every other failed item stands in `signoff/pending` with its
-best figure and cause. `agg_lane` is signed off (SIGNOFF PASS) and serves
-both revisions unchanged. The RTL is the frozen design of `f5cfaf8` with
-one later change, the tile's scan wiring
-(`runs/2026-12-23-scan-balance.rst`).
+Release 1.0 is not cut yet. Its release run, one `make signoff` from a
+clean checkout of one commit through both revisions, takes about five hours
+with the order of `9e50b47` (six before it), and has not been completed
+once. Neither revision of `agg_tile` is signed off. The base ends SIGNOFF
+OPEN on the listed replay miss, and the ECO revision ends SIGNOFF OPEN on the same miss alone.
+Every failed item stands in `signoff/pending` with its best figure and
+cause. `agg_lane` is signed off (SIGNOFF PASS) and serves both revisions
+unchanged. The RTL is the frozen design of `f5cfaf8` with one later change,
+the tile's scan wiring (`runs/2026-12-23-scan-balance.rst`).
 
-The release run is `make signoff SIGNOFF_RUN_FLAGS=--record` from a clean
-checkout of commit `099f67e`, with an empty HOME, from 2026-12-24 04:03
-(`runs/2026-12-24-release-run.rst`). Before the run reached the ECO revision, its clone moved forward to
-`9dcdce3`, whose later commits touch only the revision's equivalence rule and
-cell limits, the pending list and documents; the base's layouts are byte for
-byte those of the main build. Its verdicts:
+The figures below come from two runs on one clean clone:
+
+- `make signoff SIGNOFF_RUN_FLAGS=--record` from a clean checkout of
+  `099f67e`, with an empty HOME, from 2026-12-24 04:03
+  (`runs/2026-12-24-release-run.rst`). It built both levels of the base and
+  the ECO revision, and signed off the lane and the base. The clone moved to
+  `9dcdce3` before the run reached the revision; the later commits touch
+  only the revision's equivalence rule and cell limits, the pending list and
+  documents, and the base's layouts are byte for byte those of the main
+  build.
+- The ECO revision's whole sign-off, run again on that clone's build at
+  `9e50b47`, with the configuration fix of `216aa7a`
+  (`runs/2026-12-24-eco-signoff-rerun.rst`).
+
+Verdicts:
 
 - `agg_lane`: SIGNOFF PASS, 28 checks. It serves both revisions.
 - `agg_tile`, base revision: SIGNOFF OPEN. 28 checks pass, slew and drop
-  among them (both failed in the run before); goals stay open on the replay
-  rate, 3.319 against 3.6.
-- `agg_tile`, ECO revision: SIGNOFF FAIL on the lock check alone. 28
-  checks pass (frozen, slack, electrical, drop 0.99%, DRC, LVS, routing among
-  them), and goals stay open on the base's replay rate. The lock check failed
-  because the revision's 55% memory-port entry repeated `against = "mean"`,
-  which only a locked file may set. The entry is fixed after the run, and
-  `--only lock` then passed. The whole revision run has not been repeated.
+  among them; goals stay open on the replay rate, 3.319 against 3.6.
+- `agg_tile`, ECO revision: SIGNOFF OPEN. 29 checks pass (lock,
+  frozen, slack, electrical, drop 0.99%, DRC, LVS and routing among them);
+  goals stay open on the base's replay rate alone. The release run's
+  revision sign-off had failed on the lock check only, on a repeated
+  `against = "mean"`, which `216aa7a` removed.
 - The revision's own equivalence check (`make eq-eco`) failed without an
   answer, as listed.
 - The project's own checks: all pass, and each failing case fails as it
@@ -101,7 +108,8 @@ Open, each in `signoff/pending` with its best figure and cause:
   the revision (`runs/2026-12-24-eco-revision.rst`);
 - a fault of the command: the ECO revision's 55% memory-port entry does not
   bind in its constraint audit, which keeps the locked 45% entry; the 55%
-  constraints are timed, and the revision's own timing report stands in.
+  constraints are timed, and the revision's own timing report stands in;
+  version 1.6d of the command was tried again, with the same result.
 
 ## Layout
 
@@ -141,6 +149,10 @@ both levels; and the floorplan check with its failing case. `.ci/run` calls
 it. `make signoff` rebuilds both levels of the base to GDS and views, runs
 the whole sign-off on each and the project's own checks, then builds the ECO
 revision from the base's routed tile (`make eco`, `make views-eco`) and runs
-its sign-off and its own checks. It takes about six hours on 15 cores.
+its sign-off and its own checks. The lane's sign-off runs beside the tile's
+flow, and the base's own checks beside the revision's flow and checks, with
+one whole sign-off at a time. In that order it should take about five hours
+on 15 cores, by the stage times of the release run, which took six in
+turn; the new order has not yet run whole.
 `make signoff-eco` runs the ECO revision's sign-off alone. The hand-off
 views of both revisions are listed in `doc/integration.rst`.
