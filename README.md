@@ -19,9 +19,10 @@ Seven lanes were chosen at trial synthesis as the count nearest the planned
 ## Status
 
 Release 1.0 is not cut yet. Its release run, one `make signoff` from a
-clean checkout of one commit through both revisions, takes about five hours
-with the order of `9e50b47` (six before it), and has not been completed
-once. Neither revision of `agg_tile` is signed off. The base ends SIGNOFF
+clean checkout of one commit through both revisions, should take about five
+hours in the order of `9e50b47` (it took six in the old order), and has not
+been completed once. `.ci/run` passed on a clean clone of `e694dca` with an
+empty HOME and four sign-off cores. Neither revision of `agg_tile` is signed off. The base ends SIGNOFF
 OPEN on the listed replay miss, and the ECO revision ends SIGNOFF OPEN on the same miss alone.
 Every failed item stands in `signoff/pending` with its best figure and
 cause. `agg_lane` is signed off (SIGNOFF PASS) and serves both revisions
