@@ -202,3 +202,23 @@ that sign-off judges.
      - 0
      - 0
      - 137,106 die
+   * - 2026-12-24
+     - ``2026-12-24-release-1.0-run.rst``
+     - ``agg_lane``, release 1.0 run of ``e697e67``, clean checkout
+     - GDS, views, sign-off (PASS)
+     - +318.4 ps
+     - 0
+     - +10.6 ps
+     - 0
+     - 0
+     - 11,649 die, 4,632 cells
+   * - 2026-12-24
+     - ``2026-12-24-release-1.0-run.rst``
+     - ``agg_tile``, release 1.0 run of ``e697e67``, clean checkout
+     - GDS, views, sign-off (OPEN on the replay goal)
+     - +24.4 ps
+     - 0
+     - +4.3 ps
+     - 0
+     - 0
+     - 137,106 die, 9,148 cells

@@ -19,10 +19,12 @@ Seven lanes were chosen at trial synthesis as the count nearest the planned
 ## Status
 
 Release 1.0 is not cut yet. Its release run, one `make signoff` from a
-clean checkout of one commit through both revisions, should take about five
-hours in the order of `9e50b47` (it took six in the old order), and has not
-been completed once. `.ci/run` passed on a clean clone of `e694dca` with an
-empty HOME and four sign-off cores. Neither revision of `agg_tile` is signed off. The base ends SIGNOFF
+clean checkout of `e697e67` through both revisions, started at 17:34 UTC on
+2026-12-24 (`runs/2026-12-24-release-1.0-run.rst`). At the time of writing
+it has signed off the lane (SIGNOFF PASS) and the base tile (SIGNOFF OPEN on
+the replay goal) with the same layouts and figures as below, and is running
+the own checks and the ECO revision. `.ci/run` passed on a clean clone of
+`e694dca` with an empty HOME and four sign-off cores. Neither revision of `agg_tile` is signed off. The base ends SIGNOFF
 OPEN on the listed replay miss, and the ECO revision ends SIGNOFF OPEN on the same miss alone.
 Every failed item stands in `signoff/pending` with its best figure and
 cause. `agg_lane` is signed off (SIGNOFF PASS) and serves both revisions
