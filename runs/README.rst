@@ -215,10 +215,20 @@ that sign-off judges.
    * - 2026-12-24
      - ``2026-12-24-release-1.0-run.rst``
      - ``agg_tile``, release 1.0 run of ``e697e67``, clean checkout
-     - GDS, views, sign-off (OPEN on the replay goal)
+     - GDS, views, sign-off (OPEN on the replay goal), own checks (all pass)
      - +24.4 ps
      - 0
      - +4.3 ps
      - 0
      - 0
      - 137,106 die, 9,148 cells
+   * - 2026-12-24
+     - ``2026-12-24-release-1.0-run.rst``
+     - ``agg_tile`` ECO revision, release 1.0 run of ``e697e67``, clean checkout
+     - GDS, views, sign-off (OPEN on the base's replay goal), own checks (``eq-eco`` without answer)
+     - +20.5 ps
+     - 0
+     - +4.3 ps
+     - 0
+     - 0
+     - 137,106 die

@@ -18,51 +18,39 @@ Seven lanes were chosen at trial synthesis as the count nearest the planned
 
 ## Status
 
-Release 1.0 is not cut yet. Its release run, one `make signoff` from a
-clean checkout of `e697e67` through both revisions, started at 17:34 UTC on
-2026-12-24 (`runs/2026-12-24-release-1.0-run.rst`). At the time of writing
-it has signed off the lane (SIGNOFF PASS) and the base tile (SIGNOFF OPEN on
-the replay goal) with the same layouts and figures as below, and is running
-the own checks and the ECO revision. `.ci/run` passed on a clean clone of
-`e694dca` with an empty HOME and four sign-off cores. Neither revision of `agg_tile` is signed off. The base ends SIGNOFF
-OPEN on the listed replay miss, and the ECO revision ends SIGNOFF OPEN on the same miss alone.
-Every failed item stands in `signoff/pending` with its best figure and
-cause. `agg_lane` is signed off (SIGNOFF PASS) and serves both revisions
-unchanged. The RTL is the frozen design of `f5cfaf8` with one later change,
-the tile's scan wiring (`runs/2026-12-23-scan-balance.rst`).
+Release 1.0 is commit `e697e67`. Its release run, one
+`make signoff SIGNOFF_RUN_FLAGS=--record` from a fresh clone of that commit
+in an environment holding only an empty HOME, PATH and LANG, ran from 17:34
+to 23:28 UTC on 2026-12-24 through both levels of both revisions
+(`runs/2026-12-24-release-1.0-run.rst`). Later commits touch only the
+README and `runs/`. Every figure below comes from that run. It rebuilt
+every layout from committed files; the lane's, the base tile's and the
+revision's final DEF equal those of the earlier builds byte for byte.
+`make signoff` ends with an error because `make eq-eco` fails, which is
+listed. `.ci/run` passed on a clean clone of `e694dca` with an empty HOME and
+four sign-off cores.
 
-The figures below come from two runs on one clean clone:
-
-- `make signoff SIGNOFF_RUN_FLAGS=--record` from a clean checkout of
-  `099f67e`, with an empty HOME, from 2026-12-24 04:03
-  (`runs/2026-12-24-release-run.rst`). It built both levels of the base and
-  the ECO revision, and signed off the lane and the base. The clone moved to
-  `9dcdce3` before the run reached the revision; the later commits touch
-  only the revision's equivalence rule and cell limits, the pending list and
-  documents, and the base's layouts are byte for byte those of the main
-  build.
-- The ECO revision's whole sign-off, run again on that clone's build at
-  `9e50b47`, with the configuration fix of `216aa7a`
-  (`runs/2026-12-24-eco-signoff-rerun.rst`).
+Neither revision of `agg_tile` is signed off: both end SIGNOFF OPEN, on
+the listed replay miss alone. Every failed item stands in `signoff/pending`
+with its best figure and cause. `agg_lane` is signed off (SIGNOFF PASS) and
+serves both revisions unchanged. The RTL is the frozen design of `f5cfaf8`
+with one later change, the tile's scan wiring
+(`runs/2026-12-23-scan-balance.rst`).
 
 Verdicts:
 
 - `agg_lane`: SIGNOFF PASS, 28 checks. It serves both revisions.
 - `agg_tile`, base revision: SIGNOFF OPEN. 28 checks pass, slew and drop
   among them; goals stay open on the replay rate, 3.319 against 3.6.
-- `agg_tile`, ECO revision: SIGNOFF OPEN. 29 checks pass (lock,
-  frozen, slack, electrical, drop 0.99%, DRC, LVS and routing among them);
-  goals stay open on the base's replay rate alone. The release run's
-  revision sign-off had failed on the lock check only, on a repeated
-  `against = "mean"`, which `216aa7a` removed.
+- `agg_tile`, ECO revision: SIGNOFF OPEN. 29 checks pass (lock, frozen
+  with 0 changes to the clock tree, logic and outline, slack, electrical,
+  drop 0.99%, DRC, LVS and routing among them); goals stay open on the
+  base's replay rate alone. Disturbed: 2 added, 0 removed, 529 resized and
+  360 moved against 1,291.
 - The revision's own equivalence check (`make eq-eco`) failed without an
   answer, as listed.
 - The project's own checks: all pass, and each failing case fails as it
-  should. The scan shift run and its failing case first stopped on an unset
-  variable of the run's empty environment, not on a chain. The script was
-  fixed in `dc85578`, and both were rerun in the release clone with an empty
-  environment: every chain shifts with no mismatch, and the cut chain is
-  found.
+  should.
 
 | Target | Specification | Base revision | ECO revision | Source |
 |---|---|---|---|---|
@@ -154,8 +142,7 @@ the whole sign-off on each and the project's own checks, then builds the ECO
 revision from the base's routed tile (`make eco`, `make views-eco`) and runs
 its sign-off and its own checks. The lane's sign-off runs beside the tile's
 flow, and the base's own checks beside the revision's flow and checks, with
-one whole sign-off at a time. In that order it should take about five hours
-on 15 cores, by the stage times of the release run, which took six in
-turn; the new order has not yet run whole.
+one whole sign-off at a time. In that order it took 5 h 54 min on 15 cores in the release run of
+`e697e67`.
 `make signoff-eco` runs the ECO revision's sign-off alone. The hand-off
 views of both revisions are listed in `doc/integration.rst`.
