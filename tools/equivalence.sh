@@ -2,7 +2,8 @@
 # equivalence of a layout netlist (scan off, scan outputs removed) against the RTL
 # usage: tools/equivalence.sh TOP WORK NETLIST STAGES LIBS -- RTL files
 # EQ_BLACKBOXES names modules that the netlist holds as macros, EQ_CLOCKS the clocks (default clk), EQ_CONSTANTS the
-# held inputs (default scan_en=0) and EQ_RESETS the resets, both as NAME=VALUE
+# held inputs (default scan_en=0) and EQ_RESETS the resets, both as NAME=VALUE; EQ_RTL_X=any lets an x of the RTL
+# stand for any value
 set -euo pipefail
 top=$1 work=$2 netlist=$3 stages=$4 libs=$5
 shift 6
@@ -25,13 +26,29 @@ done
 gatesyn ref --top "$top" "${lib_args[@]}" "${box_args[@]}" --remove-port scan_out --findings "$work/in/ref.found" \
     -o "$work/in/ref.v" "$@" > "$work/ref.log" 2>&1
 
-lib_list=$(printf "'%s', " $libs)
-clock_list=$(printf "'%s', " ${EQ_CLOCKS:-clk})
+lib_list=
+for lib in $libs; do
+    lib_list+="'$(readlink -f "$lib")', "
+done
+clocks=(${EQ_CLOCKS:-clk})
+clock_list=$(printf "'%s', " "${clocks[@]}")
 constants="{$(printf '%s, ' ${EQ_CONSTANTS:-scan_en=0} | sed -E 's/=/: /g; s/, $//')}"
 resets=
 if [ -n "${EQ_RESETS:-}" ]; then
     resets="reset: {$(printf '%s, ' ${EQ_RESETS} | sed -E 's/=/: /g; s/, $//')}
 reset_cycles: ${EQ_RESET_CYCLES:-16}"
+fi
+golden_x=free
+if [ "${EQ_RTL_X:-}" = any ]; then
+    golden_x=dont_care
+fi
+
+# several clocks: crossings of free registers are searched at best effort, and the control rule is off because a
+# synchronizer's first stage has no partner of its own
+clock_rules=
+if [ ${#clocks[@]} -gt 1 ]; then
+    clock_rules="crossings: best_effort
+control_rule: off"
 fi
 cat > "$work/job.yaml" <<JOB
 input_paths:
@@ -41,11 +58,12 @@ verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [${lib_list%, }]
 mode: replace
-golden_x: free
+golden_x: $golden_x
 coarse_cells: true
 clock: [${clock_list%, }]
 constants: $constants
 $resets
+$clock_rules
 hints: ['in/stages']
 threads: ${THREADS:-4}
 budget_wall_s: ${EQ_WALL_SECONDS:-1800}
