@@ -31,7 +31,7 @@ ci-early: ci-layout
 SIGNOFF_OWN_CHECKS := flat-timing check-targets check-targets-bad check-latency check-latency-bad \
     check-floorplan check-floorplan-bad check-power-sources check-power-sources-bad gate-checks gate-checks-bad \
     scan-shift scan-shift-bad four-state
-ECO_OWN_CHECKS := check-eco-clocks check-eco-clocks-bad check-eco-lane eq-eco
+ECO_OWN_CHECKS := check-eco-clocks check-eco-clocks-bad check-eco-lane eq-eco eq-eco-bad
 SIGNOFF_LOGS = $(BUILD)/logs
 
 .PHONY: signoff scan-shift scan-shift-bad four-state

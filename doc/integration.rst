@@ -262,7 +262,11 @@ RTL, netlist logic, outline, clock network and lanes are the base's. The
 stage places the result pins anew, moves their port buffers, repairs
 setup and hold on extracted wires against the new memory-port budget,
 and refills. Its routed netlist is proved equivalent to the RTL
-(``make eq-eco``).
+(``make eq-eco``) in three steps: the RTL against the base's synthesized
+netlist, guided by the synthesis stages, then that netlist against the
+base's routed netlist and that against the revision's routed netlist, with
+the registers paired by name. Every step holds ``scan_en`` and
+``test_mode`` at 0 and compares the lanes at their pins.
 
 .. list-table::
    :header-rows: 1

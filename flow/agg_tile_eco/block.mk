@@ -102,25 +102,72 @@ $(ECO)/views/agg_tile_eco_%.lib: $(ECO)/6_final.odb $(wildcard constraints/eco/*
 
 $(ECO)/views/agg_tile_eco.lef $(ECO)/views/agg_tile_eco.v $(ECO)/views/agg_tile_eco.sdc: $(ECO)/views/agg_tile_eco_slow.lib
 
-# the revision's routed netlist against the unchanged RTL, scan held off
-$(ECO)/eq/passed: $(ECO)/6_final.odb $(TILE)/synth_stages flow/lib/eq_netlist.tcl tools/equivalence.sh $(agg_tile_RTL)
-	@echo "equivalence of agg_tile_eco"
-	@rm -f $@
-	$(eco_env) EQ_STAGE=6_final EQ_NETLIST=$(ECO)/6_final_eq.v \
-	$(call run_layout,flow/lib/eq_netlist.tcl,$(ECO)/logs/eq_netlist.log)
-	EQ_BLACKBOXES=agg_lane EQ_CLOCKS="clk hclk" EQ_CONSTANTS="scan_en=0 test_mode=0" EQ_RESETS="rst_n=0 hresetn=0" \
-	tools/equivalence.sh agg_tile $(ECO)/eq $(ECO)/6_final_eq.v $(TILE)/synth_stages \
-	    "$(SLOW_LIBS) $(abspath $(agg_tile_MACRO_LIBS))" -- $(agg_tile_RTL) > $(ECO)/logs/eq.log 2>&1 \
-	    || { tail -5 $(ECO)/logs/eq.log; exit 1; }
-	@grep -h "$(EQUIVALENCE_VERDICT_PATTERN)" $(ECO)/logs/eq.log | tee $@
+# the revision's routed netlist against the unchanged RTL, scan held off, as a chain of proofs: the RTL against the
+# base's synthesized netlist, guided by the synthesis stages, then that against the base's routed netlist and that
+# against the revision's routed netlist, with the registers paired by name
+ECO_EQ := $(ECO)/eq
+ECO_EQ_LIBS = $(SLOW_LIBS) $(abspath $(agg_tile_MACRO_LIBS))
+eco_eq_env = EQ_CLOCKS="clk hclk" EQ_CONSTANTS="scan_en=0 test_mode=0"
 
-.PHONY: eco views-eco eq-eco signoff-eco check-eco-clocks check-eco-clocks-bad check-eco-lane
+# $(call eco_link,name,command): one link with its log, exit status and wall time
+eco_link = (start=$$(date +%s); $(2) > $(ECO)/logs/eq_$(1).log 2>&1; status=$$?; \
+    echo "$(1): exit $$status, $$(( $$(date +%s) - start )) s" | tee -a $(ECO_EQ)/links.txt; \
+    grep -h "$(EQUIVALENCE_VERDICT_PATTERN)" $(ECO)/logs/eq_$(1).log || tail -5 $(ECO)/logs/eq_$(1).log; \
+    exit $$status)
+
+$(ECO_EQ)/synth_eq.v: $(TILE)/1_synth.v scripts/remove_output.py
+	@mkdir -p $(@D)
+	python3 scripts/remove_output.py --netlist $< --port scan_out --out $@
+
+$(ECO_EQ)/base_eq.v: $(TILE)/6_final.odb flow/lib/eq_netlist.tcl
+	@mkdir -p $(@D) $(ECO)/logs
+	$(tile_env) EQ_STAGE=6_final EQ_NETLIST=$@ $(call run_layout,flow/lib/eq_netlist.tcl,$(ECO)/logs/eq_netlist_base.log)
+
+$(ECO)/6_final_eq.v: $(ECO)/6_final.odb flow/lib/eq_netlist.tcl
+	@mkdir -p $(ECO)/logs
+	$(eco_env) EQ_STAGE=6_final EQ_NETLIST=$@ $(call run_layout,flow/lib/eq_netlist.tcl,$(ECO)/logs/eq_netlist.log)
+
+# reads past the end of the FIFO memories and of the region table leave an x in the RTL, which the netlist may fill
+$(ECO_EQ)/passed: $(ECO_EQ)/synth_eq.v $(ECO_EQ)/base_eq.v $(ECO)/6_final_eq.v $(TILE)/synth_stages \
+    tools/equivalence.sh tools/netlist_equivalence.sh $(agg_tile_RTL)
+	@echo "equivalence of agg_tile_eco: RTL, synthesized, base routed and revision routed netlists"
+	@rm -f $@ $(ECO_EQ)/links.txt
+	$(call eco_link,rtl_synthesized,$(eco_eq_env) EQ_BLACKBOXES=agg_lane EQ_RESETS="rst_n=0 hresetn=0" EQ_RTL_X=any \
+	    tools/equivalence.sh agg_tile $(ECO_EQ)/rtl_synthesized $(ECO_EQ)/synth_eq.v $(TILE)/synth_stages \
+	    "$(ECO_EQ_LIBS)" -- $(agg_tile_RTL))
+	$(call eco_link,synthesized_base,$(eco_eq_env) EQ_SCAN_ADDED=1 \
+	    tools/netlist_equivalence.sh agg_tile $(ECO_EQ)/synthesized_base $(ECO_EQ)/synth_eq.v $(ECO_EQ)/base_eq.v \
+	    "$(ECO_EQ_LIBS)")
+	$(call eco_link,base_revision,$(eco_eq_env) \
+	    tools/netlist_equivalence.sh agg_tile $(ECO_EQ)/base_revision $(ECO_EQ)/base_eq.v $(ECO)/6_final_eq.v \
+	    "$(ECO_EQ_LIBS)")
+	@grep -h "$(EQUIVALENCE_VERDICT_PATTERN)" $(foreach link,rtl_synthesized synthesized_base base_revision, \
+	    $(ECO)/logs/eq_$(link).log) > $@.new
+	@mv -f $@.new $@
+
+# and the last link fails once a register of the revision's netlist has its data pin tied high
+$(ECO_EQ)/bad.txt: $(ECO_EQ)/base_eq.v $(ECO)/6_final_eq.v tests/cases/eco_register_tied.sed tools/netlist_equivalence.sh
+	@rm -f $@
+	sed -E -f tests/cases/eco_register_tied.sed $(ECO)/6_final_eq.v > $(ECO_EQ)/bad_eq.v
+	@test "$$(diff $(ECO)/6_final_eq.v $(ECO_EQ)/bad_eq.v | grep -c '^>')" = 1 || \
+	    { echo "error: tests/cases/eco_register_tied.sed did not change exactly one line"; exit 1; }
+	@$(call eco_link,base_bad,$(eco_eq_env) \
+	    tools/netlist_equivalence.sh agg_tile $(ECO_EQ)/base_bad $(ECO_EQ)/base_eq.v $(ECO_EQ)/bad_eq.v \
+	    "$(ECO_EQ_LIBS)"); status=$$?; \
+	if [ $$status = 0 ]; then echo "error: the check passed a register tied high"; exit 1; fi; \
+	if [ $$status != 1 ]; then echo "error: the check gave no verdict on the register tied high (exit $$status)"; exit 1; fi
+	@rm -f $(ECO_EQ)/bad_eq.v
+	@grep -h "$(EQUIVALENCE_VERDICT_PATTERN)" $(ECO)/logs/eq_base_bad.log > $@.new
+	@mv -f $@.new $@
+
+.PHONY: eco views-eco eq-eco eq-eco-bad signoff-eco check-eco-clocks check-eco-clocks-bad check-eco-lane
 
 eco: $(ECO)/final.gds doc/images/agg_tile_eco.png $(ECO)/reports/timing_func.rpt $(ECO)/reports/timing_shift.rpt \
     $(ECO)/reports/lane.txt
 
 views-eco: $(foreach corner,slow typical fast,$(ECO)/views/agg_tile_eco_$(corner).lib)
-eq-eco: $(ECO)/eq/passed
+eq-eco: $(ECO_EQ)/passed
+eq-eco-bad: $(ECO_EQ)/bad.txt
 
 check-eco-clocks: $(ECO_CLOCKS)/compared.txt
 check-eco-clocks-bad: $(ECO_CLOCKS)/compared_bad.txt
