@@ -1,5 +1,6 @@
 include = "signoff/agg_tile.limits.toml"
-design = "designs/agg_tile.json"
+# the base's RTL and bench with the revision's flow settings and constraints
+design = "designs/agg_tile_eco.json"
 
 # the revision's layout; its logic is the base's netlist, repaired on the routed tile
 [files]
