@@ -117,3 +117,29 @@ check-power-sources-bad: $(TILE)/reports/ir_drop.rpt tests/cases/power_source_mo
 	@if $(CHECK_POWER_SOURCES) --config $(TARGETS)/power_source_moved.toml > $(TARGETS)/power_source_moved.txt; then \
 	    echo "error: the check passed a moved power source"; exit 1; fi
 	@grep -E "^FAIL .* VDD: .* 1 not written, 1 missing" $(TARGETS)/power_source_moved.txt
+
+# the bench at another lane count: the tile's RTL with its LANES default changed in a copy, and the bench built
+# with AGG_TB_LANES; prints each run's figures (make bench-lanes BENCH_LANES=8 BENCH_TESTS="spill1 workload")
+BENCH_LANES ?= 8
+BENCH_TESTS ?= workload spill1
+BENCH_DIR = $(TARGETS)/bench_lanes_$(BENCH_LANES)
+BENCH_FILES := tb/agg_ref_pkg.sv tb/ahb_master.sv tb/axi_mem_model.sv tb/axis_pair_source.sv tb/axis_result_sink.sv \
+    tb/agg_tile_tb.sv
+BENCH_RTL := rtl/common/agg_sync.v rtl/common/agg_clock_gate.v rtl/common/agg_sram_128x64.v \
+    $(sort $(wildcard rtl/lane/*.v)) $(sort $(wildcard rtl/spine/*.v))
+
+.PHONY: bench-lanes
+bench-lanes:
+	@mkdir -p $(BENCH_DIR)
+	sed -E 's/^(    parameter LANES = )[0-9]+$$/\1$(BENCH_LANES)/' rtl/agg_tile.v > $(BENCH_DIR)/agg_tile.v
+	@grep -q "^    parameter LANES = $(BENCH_LANES)$$" $(BENCH_DIR)/agg_tile.v || { echo "error: LANES not set"; exit 1; }
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-ZERODLY \
+	    -DAGG_TB_LANES=$(BENCH_LANES) --top-module agg_tile_tb --x-initial unique --x-assign unique \
+	    -Mdir $(BENCH_DIR)/obj -o bench -j $(THREADS) models/ICGx1_ASAP7_75t_L.v models/fakeregfile_128x64.v \
+	    $(BENCH_RTL) $(BENCH_DIR)/agg_tile.v $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
+	    || { tail -20 $(BENCH_DIR)/build.log; exit 1; }
+	@status=0; for test in $(BENCH_TESTS); do \
+	    $(BENCH_DIR)/obj/bench +verilator+seed+1 +test=$$test +period_ns=1.111 > $(BENCH_DIR)/run_$$test.log 2>&1 \
+	        || { echo "failed: $$test (LANES=$(BENCH_LANES))"; status=1; }; \
+	    echo "$$test, $(BENCH_LANES) lanes:"; grep -E "^FIGURE|lanes replaying|error" $(BENCH_DIR)/run_$$test.log | head -20; \
+	done; exit $$status
