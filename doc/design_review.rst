@@ -8,7 +8,9 @@ specification and the RTL were written. DR-12 to DR-16 come from a second
 review of the fixed plan. Their fixes are stated in :doc:`interface` and
 :doc:`spec`. DR-19 to DR-26 come from a review of both routed levels at RTL
 freeze. DR-27 to DR-29 come from the tile's failures in a whole sign-off
-run of the new outline.
+run of the new outline. DR-30 to DR-39 come from a review of the replay
+holding stage, made from the requirements and the changed specification
+alone, after the RTL of the stage had been drafted for the rate runs.
 
 Testbench runs are selected with ``+test=NAME``. Physical findings are
 covered by the floorplan check and by the run records in ``runs/``.
@@ -341,3 +343,83 @@ covered by the floorplan check and by the run records in ``runs/``.
        routed tile, and fails on a configuration with one point moved.
      - ``check-power-sources`` and ``check-power-sources-bad`` in
        ``make signoff``.
+   * - DR-30
+     - The holding stages (7 x 4 beats of 225 bits) were in neither the
+       size table nor the floorplan. They add about 6,300 registers to the
+       spine's 11,580, placed beside the lanes.
+     - medium
+     - The size table has a row for the stages, from the tile's synthesis
+       before and after the change. The stages are placed by the data
+       flow next to their lanes, and the write queue is held under the
+       memory port by a placement region. The stages are not clock-gated.
+     - The sizes in :doc:`spec` (Sizes) and the global-route record of the
+       change in ``runs/``.
+   * - DR-31
+     - The depth of 4 rested on runs of a central stage that released one
+       held beat a cycle over the bus, at 7 lanes only.
+     - medium
+     - The depth is taken from runs of the column stage at depths 2 to 4
+       and at 6, 7 and 8 lanes, given in :doc:`spec` (Spill and replay).
+     - ``spill1`` in sign-off's bench check, and ``make bench-lanes`` at
+       6 and 8 lanes.
+   * - DR-32
+     - If a release in the cycle let a new beat go straight into the lane,
+       or if the release path had one register more than the bus path,
+       two beats would meet at the lane's input and one would be lost.
+     - low
+     - The decisions use the counts at the start of the cycle, and both
+       paths run from the column's registers through one multiplexer.
+     - ``spill1``, ``spill2`` and ``replay_order``, and the holding stage's
+       protocol model.
+   * - DR-33
+     - The held data are not reset, while the specification said that
+       every register but the START holding registers was.
+     - low
+     - The reset rule names the unreset data registers of the spine. A
+       held entry reaches the lane only through a release, after a beat
+       has been sent into the stage.
+     - The four-state simulation (``make four-state``) and the
+       ``core_reset`` run.
+   * - DR-34
+     - A held beat of 225 bits keeps 40 bits of each pair. Had the lane
+       taken zeros for GROUP_BASE from a held beat and the true value from
+       a direct one, two copies of one pair would differ.
+     - low
+     - The lane takes GROUP_BASE from the bus for held and direct beats.
+     - The ``groups`` and ``spill2`` runs.
+   * - DR-35
+     - It was not stated that a read beat with an error response loses its
+       pairs when it carries the end marker of its region.
+     - low
+     - The ingress clears the pairs of every error beat, and one with an
+       end marker becomes an end-only beat.
+     - The ``axi_errors`` run.
+   * - DR-36
+     - The stream beat's condition of an empty holding stage is always
+       met, because stream and replay beats never meet in a query.
+     - low
+     - The specification states it. The condition shares its logic with
+       the direct path of replay beats, which the replay runs need.
+     - Sign-off's mutant check on the tile.
+   * - DR-37
+     - The concurrent-requests table and the interface did not say what
+       happens at the two new meeting points, and when ``m_axi_rready`` is
+       low.
+     - low
+     - Two rows in the table and the ``m_axi_rready`` entry of
+       :doc:`interface`.
+     - ``spill1`` and ``replay_order``.
+   * - DR-38
+     - When a lane may request its next replay was not stated, and a
+       request made with pairs of the previous phase still queued would
+       mix two phases.
+     - low
+     - The specification states that a lane requests its next replay only
+       after its previous phase is complete, as the lane already does.
+     - ``replay_order`` and ``spill2``.
+   * - DR-39
+     - The protocol model did not cover the holding stage.
+     - low
+     - A model of one lane's holding stage, with its delays, end-only and
+       error beats and resets (:doc:`model`).
+     - ``make model``.

@@ -225,7 +225,8 @@ not ports.
      - Always 3.
    * - ``m_axi_rvalid``, ``m_axi_rready``
      - in, out
-     -
+     - ``m_axi_rready`` is low during reset and while the crossbar keeps a
+       read beat for a lane whose holding stage is full.
    * - ``m_axi_rid[7:0]``
      - in
      - Bits 6:4 name the lane that the beat goes to. Bits 3:0 are ignored,
