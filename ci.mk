@@ -30,7 +30,7 @@ ci-early: ci-layout
 # revision's, each group writing its log under $(BUILD)/logs.
 SIGNOFF_OWN_CHECKS := flat-timing check-targets check-targets-bad check-latency check-latency-bad \
     check-floorplan check-floorplan-bad check-power-sources check-power-sources-bad gate-checks gate-checks-bad \
-    scan-shift scan-shift-bad four-state check-hold check-hold-bad
+    scan-shift scan-shift-bad four-state
 ECO_OWN_CHECKS := check-eco-clocks check-eco-clocks-bad check-eco-lane eq-eco eq-eco-bad
 SIGNOFF_LOGS = $(BUILD)/logs
 

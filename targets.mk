@@ -65,50 +65,6 @@ check-latency-bad: $(LATENCY)/obj/lane_latency tests/cases/lane_latency_limit7.a
 	@grep -E "^FAIL" $(LATENCY)/bad.log | head -3
 	@grep -E "pairs measured|check failed" $(LATENCY)/bad.log
 
-# replay holding stage: a unit testbench against a queue model that keeps the crossbar's rules, at the tile's depth
-# of 2 in lane 1 and at a depth of 4 in the last lane
-HOLD_CHECK = $(TARGETS)/hold
-HOLD_SOURCES := rtl/spine/agg_lane_hold.v tests/hold/hold_tb.sv
-HOLD_LANE_2 = 1
-HOLD_LANE_4 = 6
-HOLD_RUN = +verilator+seed+1 +verilator+rand+reset+2 +cycles=20000
-
-# build_hold DIR DEPTH LANE SOURCES
-build_hold = mkdir -p $(1) && $(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-    --x-initial unique --x-assign unique --top-module hold_tb -GHOLD=$(2) -GLANE=$(3) -Mdir $(1)/obj -o hold_tb \
-    -j $(THREADS) $(4) > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
-
-.PHONY: check-hold check-hold-bad
-
-$(HOLD_CHECK)/hold%/obj/hold_tb: $(HOLD_SOURCES)
-	$(call build_hold,$(HOLD_CHECK)/hold$*,$*,$(HOLD_LANE_$*),$^)
-
-check-hold: $(HOLD_CHECK)/hold2/obj/hold_tb $(HOLD_CHECK)/hold4/obj/hold_tb
-	@for depth in 2 4; do \
-	    $(HOLD_CHECK)/hold$$depth/obj/hold_tb $(HOLD_RUN) > $(HOLD_CHECK)/hold$$depth/run.log 2>&1 \
-	        || { grep -E "^FAIL|check failed" $(HOLD_CHECK)/hold$$depth/run.log | head -20; \
-	             echo "error: the hold check failed at HOLD $$depth"; exit 1; }; \
-	    sed -n '/^HOLD /,/^hold check passed/p' $(HOLD_CHECK)/hold$$depth/run.log; \
-	done
-
-# bit 138 of the released head stuck at 1, a mutant that the tile's testbench lets survive, must fail on that bit alone
-$(HOLD_CHECK)/bad/obj/hold_tb: $(HOLD_SOURCES) tests/cases/hold_head_bit_stuck.patch
-	rm -rf $(HOLD_CHECK)/bad_rtl
-	mkdir -p $(HOLD_CHECK)/bad_rtl/rtl/spine
-	cp rtl/spine/agg_lane_hold.v $(HOLD_CHECK)/bad_rtl/rtl/spine/
-	patch -s -d $(HOLD_CHECK)/bad_rtl -p1 < tests/cases/hold_head_bit_stuck.patch
-	$(call build_hold,$(HOLD_CHECK)/bad,2,1,$(HOLD_CHECK)/bad_rtl/rtl/spine/agg_lane_hold.v tests/hold/hold_tb.sv)
-
-check-hold-bad: $(HOLD_CHECK)/bad/obj/hold_tb
-	@if $< $(HOLD_RUN) > $(HOLD_CHECK)/bad/run.log 2>&1; then \
-	    echo "error: the hold check passed bit 138 of the head stuck at 1"; exit 1; fi
-	@grep -qE "^FAIL  cycle [0-9]+, released beat: lane_pair bit 138 wrong$$" $(HOLD_CHECK)/bad/run.log \
-	    && ! grep -E "^FAIL" $(HOLD_CHECK)/bad/run.log | grep -qvE "released beat: lane_pair bit 138 wrong$$" \
-	    || { grep -E "^FAIL|check failed|Error" $(HOLD_CHECK)/bad/run.log | head -5; \
-	         echo "error: the run failed, but not on bit 138 of a released beat"; exit 1; }
-	@grep -E "^FAIL" $(HOLD_CHECK)/bad/run.log | head -3
-	@grep -E "check failed" $(HOLD_CHECK)/bad/run.log
-
 # target figures from the built results; the lane's floorplan is read from a DEF written from its database
 CHECK_TARGETS = python3 scripts/check_targets.py --build $(BUILD) --lane-floorplan-def $(TARGETS)/agg_lane_2_floorplan.def \
     --lef $(TECH_LEF) $(CELL_LEFS) $(REGFILE_LEF)

@@ -1,16 +1,14 @@
 Protocol models
 ===============
 
-Three Murphi models check the parts of the lane and the spine where requests
+Two Murphi models check the parts of the lane and the spine where requests
 meet on one address or resource. ``model/spill_replay.m`` holds the messages
 of the spill and replay protocol between the lanes, the replay scheduler and
 memory. ``model/lane_pipeline.m`` holds the probe pipeline of one lane, cycle
 by cycle, with its set, counter table and hazard buffer. Both are sized at
 the smallest configuration in which requests collide, and both follow the
 specification (:doc:`spec`) and the lane partition ports of the interface
-(:doc:`interface`), not the RTL. ``model/replay_hold.m`` holds the replay
-holding stage of one lane, cycle by cycle, and follows the RTL of the
-crossbar and of the holding stage.
+(:doc:`interface`), not the RTL.
 
 Running the models
 ------------------
@@ -28,8 +26,7 @@ runs the variants that document a design limit. Each of those must end in
 the named counterexample, except ``lane_pipeline_minimum``, which must pass.
 Neither target runs in CI.
 
-Runs of both targets on this machine (3 threads, ``THREADS=3`` on the make
-command line):
+Runs of both targets on this machine (4 threads):
 
 .. list-table::
    :header-rows: 1
@@ -42,78 +39,53 @@ command line):
    * - ``lane_pipeline``
      - 8 hazard entries, 5 input pairs
      - 5,272,270
-     - 182 s
+     - 103 s
      - pass
    * - ``spill_replay``
      - 2 records a lane, 2-beat bursts, 2 bursts a region
      - 2,449,941
-     - 35 s
+     - 20 s
      - pass
    * - ``spill_replay_full``
      - 1-beat bursts, 1 burst a region
      - 1,278,969
-     - 16 s
+     - 10 s
      - pass
    * - ``spill_replay_order``
      - 1-beat bursts, 2 bursts a region
      - 2,051,628
-     - 26 s
+     - 16 s
      - pass
    * - ``spill_replay_liveness``
      - 1 record a lane, with the liveness property
      - 41,169
-     - 2 s
-     - pass
-   * - ``replay_hold``
-     - 5 beats, reset in any cycle
-     - 2,202,199
-     - 87 s
-     - pass
-   * - ``replay_hold_liveness``
-     - 4 beats, no reset, with the liveness property
-     - 363,624
-     - 100 s
+     - 1 s
      - pass
    * - ``lane_pipeline_minimum``
      - 5 hazard entries
      - 2,853,877
-     - 97 s
+     - 57 s
      - pass
    * - ``lane_pipeline_short``
      - 4 hazard entries
-     - 534,246
-     - 6 s
+     - 616,847
+     - 4 s
      - counterexample
    * - ``spill_replay_no_skip``
      - a region with a failed write is read back
-     - 229
+     - 5,471
      - under 1 s
      - counterexample
    * - ``spill_replay_no_wait``
      - reads do not wait for the region's writes
-     - 280
+     - 187
      - under 1 s
-     - counterexample
-   * - ``replay_hold_direct``
-     - a beat passes a held beat into the lane
-     - 61,370
-     - 1 s
-     - counterexample
-   * - ``replay_hold_no_full``
-     - ``hold_full`` not checked
-     - 54,077
-     - under 1 s
-     - counterexample
-   * - ``replay_hold_spare_credit``
-     - release needs one spare credit
-     - 301,018
-     - 151 s
      - counterexample
 
 The states of a failing run are those explored before the error. The times
 are the verifier's own and include neither generation nor compilation,
-which take about half a minute per run. ``make -C model model`` took
-11 min 36 s of wall time and ``make -C model variants`` 6 min 42 s.
+which take about half a minute per run. Both targets together took 7 minutes
+of wall time.
 
 Spill and replay model
 ----------------------
@@ -320,134 +292,6 @@ Decisions taken in the model:
 Left out: the input queue and credits, replays and the generation clear of
 the set, the staging buffer and spill partitioner (a spilled pair leaves the
 lane), the drain, counts above 3 and set sizes above four slots.
-
-Replay holding stage model
---------------------------
-
-The model runs one lane, one rule firing per clock cycle, with the
-registers of ``agg_crossbar`` and ``agg_lane_hold`` that concern that lane.
-In every cycle the read data can offer a beat, the other lanes can accept
-or refuse the beat in the decision register, and the lane can take one pair
-from its queue. A beat carries 0 to 4 pairs for the lane, an end marker or
-not, and is a replay or a stream beat. A beat with neither pairs nor end
-marker addresses no lane. The beats that address the lane are numbered in
-the order in which they enter the decision register, and the number travels
-with the pair data.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Size
-     - Model
-     - Design
-   * - holding stage (``HOLD``)
-     - 2 beats
-     - 4 beats
-   * - lane queue and initial credit (``QUEUE``)
-     - 4 records
-     - 24 records
-   * - broadcast chain, crossbar to the lane's column (``CHAIN_DELAY``)
-     - 2 registers
-     - 1 register per column up to the lane's own
-   * - credit return, ``credit_return`` and ``returned`` (``CREDIT_DELAY``)
-     - 2 registers
-     - 2 registers
-   * - pairs per beat
-     - 0 to 4
-     - 0 to 4
-   * - beats per run (``SEQUENCE``)
-     - 5, and 4 in the liveness run
-     - unbounded
-
-The crossbar part decides from registers only, as in the RTL: the decision
-register, the stage count with ``hold_any`` and ``hold_full``, the pair
-count of each held beat, head first, and the credit count. The credit
-count stands for ``credit_at_least`` too, because both are loaded from the
-same value. The chain carries the pair count, the end marker, ``to_hold``
-and ``hold_pop`` of each cycle. The holding stage keeps its entries with a
-read and a write pointer, and the lane takes the released head or the bus
-beat when it is not pushed. The lane registers its input, writes the pairs
-into its queue one cycle later, and returns a credit for each pair taken.
-
-``rst_n`` can be asserted in any cycle. It clears the registers that the
-RTL resets (the decision register's valid bit, the stage count and flags,
-the credit count, ``returned``, the control bits of the chain, the stage
-pointers, the lane's input register, queue and ``credit_return``). The pair
-data, the pair counts in the crossbar and the held entries keep their
-values, so the run goes on with stale data in them. Data that the design no
-longer needs are undefined in the model, and Rumur stops on a read of an
-undefined value, so no stale or unused value can reach a decision or the
-lane unnoticed.
-
-Checks:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Property
-     - How it is checked
-   * - order
-     - Every beat that reaches the lane carries the next number, with the
-       pair count and end marker that entered the crossbar. A cycle in which
-       the lane gets a released beat and a bus beat that is not held is an
-       error, so the lane takes at most one beat a cycle.
-   * - queue
-     - The queue never exceeds 4 records and the credit count stays within
-       0 to 4. In every state the credit count, the credits on their way
-       back, the pairs on their way to the queue and the queued records
-       add up to 4.
-   * - holding stage
-     - The crossbar's count never exceeds ``HOLD``. The column never
-       pushes into a full stage or releases from an empty one.
-   * - copy
-     - The crossbar's count and pair counts equal those of the column's
-       stage after the chain words in flight have been applied to it, and
-       ``hold_any`` and ``hold_full`` follow the count.
-   * - deadlock
-     - The liveness property "every beat delivered" is proved without
-       resets: from every reachable state a state can still be reached in
-       which all beats of the run have entered the crossbar and reached the
-       lane. The lane drains its queue at will, so this covers a lane that
-       keeps draining.
-
-The covers confirm that each run fills the holding stage and the lane
-queue, makes a replay beat wait on a full stage and a stream beat wait
-behind a held beat, lets a beat for no lane pass a held beat, pushes and
-releases in one cycle, and holds an end-only beat and releases a 4-pair
-beat.
-
-Three variants must fail:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Variant
-     - Change
-     - Error
-   * - ``replay_hold_direct``
-     - a beat goes straight into the lane whenever the lane has the
-       credits and no beat is released in that cycle, even with a beat held
-     - beat out of read-data order
-   * - ``replay_hold_no_full``
-     - ``hold_full`` is not checked before a push
-     - no push into a full holding stage
-   * - ``replay_hold_spare_credit``
-     - the head is released only with one credit more than its pairs
-     - liveness "every beat delivered" violated, because a held 4-pair
-       beat is never released
-
-In the counterexample of ``replay_hold_direct`` a stream beat of one pair
-enters the lane, a replay beat of four pairs is held for lack of credit,
-and the next beat, an end marker alone, needs no credit and reaches the
-lane ahead of the held beat.
-
-Left out: the other lanes, apart from their refusal of a beat, their own
-credits and holding stages, the pair contents and slots, the stream beats'
-hashing to lanes, the lane behind its queue, and depths above 2 for the
-stage and 4 for the queue. The liveness run has no reset, because a reset
-empties every stage and would satisfy the property. It runs four beats,
-because at five the failing variant alone took ten minutes in a trial
-run.
 
 Counterexamples and test cases
 ------------------------------

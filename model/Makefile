@@ -3,7 +3,6 @@ THREADS := 4
 
 PIPELINE := lane_pipeline.m
 SPILL := spill_replay.m
-HOLD_STAGE := replay_hold.m
 
 # the liveness proof is run in the one-record configuration only, because it
 # takes hours at two records
@@ -14,23 +13,13 @@ NO_FULL := -e '/^cover "partition full"/,/;$$/d'
 NO_TWO_READS := -e '/^cover "two reads of one lane/,/;$$/d'
 NO_REFILL := -e '/^cover "level-2 region refilled/,/;$$/d'
 
-# A reset empties every stage and would satisfy the liveness property, so the
-# holding stage's liveness run has none. It runs four beats, because at five
-# the failing variant alone took ten minutes in a trial run.
-HOLD_LIVENESS := -e 's/^  RESET_ANY_STATE: true;/  RESET_ANY_STATE: false;/' \
-	-e 's/^  SEQUENCE: 5;/  SEQUENCE: 4;/'
-NO_FOUR_PAIR_RELEASE := -e '/^cover "four-pair beat released"/,/;$$/d'
-
 .PHONY: model variants lane_pipeline spill_replay spill_replay_full \
 	spill_replay_order spill_replay_liveness lane_pipeline_minimum lane_pipeline_short \
-	spill_replay_no_skip spill_replay_no_wait replay_hold replay_hold_liveness \
-	replay_hold_direct replay_hold_no_full replay_hold_spare_credit
+	spill_replay_no_skip spill_replay_no_wait
 
-model: lane_pipeline spill_replay spill_replay_full spill_replay_order spill_replay_liveness \
-	replay_hold replay_hold_liveness
+model: lane_pipeline spill_replay spill_replay_full spill_replay_order spill_replay_liveness
 
-variants: lane_pipeline_minimum lane_pipeline_short spill_replay_no_skip spill_replay_no_wait \
-	replay_hold_direct replay_hold_no_full replay_hold_spare_credit
+variants: lane_pipeline_minimum lane_pipeline_short spill_replay_no_skip spill_replay_no_wait
 
 # $(1) run name, $(2) source, $(3) sed edits, $(4) deadlock detection,
 # $(5) empty for a run that must pass, else the error it must report
@@ -79,18 +68,3 @@ spill_replay_no_skip:
 
 spill_replay_no_wait:
 	$(call verify,$@,$(SPILL),$(NO_LIVENESS) -e 's/^  READS_WAIT_FOR_WRITES: true;/  READS_WAIT_FOR_WRITES: false;/' $(NO_FULL) $(NO_TWO_READS),stuck,replay read overtook a write)
-
-replay_hold:
-	$(call verify,$@,$(HOLD_STAGE),$(NO_LIVENESS),off,)
-
-replay_hold_liveness:
-	$(call verify,$@,$(HOLD_STAGE),$(HOLD_LIVENESS),off,)
-
-replay_hold_direct:
-	$(call verify,$@,$(HOLD_STAGE),$(NO_LIVENESS) -e 's/^  HELD_BEAT_BLOCKS_DIRECT: true;/  HELD_BEAT_BLOCKS_DIRECT: false;/',off,beat out of read-data order)
-
-replay_hold_no_full:
-	$(call verify,$@,$(HOLD_STAGE),$(NO_LIVENESS) -e 's/^  CHECK_FULL: true;/  CHECK_FULL: false;/',off,no push into a full holding stage)
-
-replay_hold_spare_credit:
-	$(call verify,$@,$(HOLD_STAGE),$(HOLD_LIVENESS) -e 's/^  return credit >= hold_need\[0\];/  return credit > hold_need[0];/' $(NO_FOUR_PAIR_RELEASE),off,every beat delivered)

@@ -64,17 +64,12 @@ module agg_tile #(
 
     localparam COLUMNS = (LANES + 1) / 2;
 
-    // replay beats held beside each lane (spec, Spill and replay)
-    localparam HOLD = 2;
-
     // broadcast bus fields
     localparam SLOT_LSB  = 160;
     localparam PART_LSB  = 196;
     localparam MASK_LSB  = 220;
     localparam END_LSB   = MASK_LSB + 4 * LANES;
-    localparam HOLD_LSB  = END_LSB + LANES;
-    localparam REL_LSB   = HOLD_LSB + LANES;
-    localparam START_BIT = REL_LSB + LANES;
+    localparam START_BIT = END_LSB + LANES;
     localparam CFG_LSB   = START_BIT + 1;
     localparam BUS_WIDTH = CFG_LSB + 30;
 
@@ -301,7 +296,6 @@ module agg_tile #(
 
     agg_crossbar #(
         .LANES     (LANES),
-        .HOLD      (HOLD),
         .BUS_WIDTH (BUS_WIDTH)
     ) u_crossbar (
         .clk           (clk),
@@ -446,7 +440,7 @@ module agg_tile #(
             agg_column #(
                 .BUS_WIDTH   (BUS_WIDTH),
                 .CTRL_LSB    (MASK_LSB),
-                .CTRL_WIDTH  (7 * LANES + 1),
+                .CTRL_WIDTH  (5 * LANES + 1),
                 .FIRST       (c == 0 ? 1 : 0),
                 .HAS_BOTTOM  (HAS_BOTTOM),
                 .TOP_LANE    (TOP),
@@ -519,33 +513,6 @@ module agg_tile #(
             end
             assign scan_chain[8*(l+1)+7] = 1'b0;
 
-            wire [3:0]   hold_mask;
-            wire         hold_end;
-            wire [159:0] hold_pair;
-            wire [35:0]  hold_slot;
-            wire [23:0]  hold_part;
-
-            agg_lane_hold #(
-                .BUS_WIDTH   (BUS_WIDTH),
-                .SLOT_LSB    (SLOT_LSB),
-                .PART_LSB    (PART_LSB),
-                .MASK_LSB    (MASK_LSB),
-                .END_LSB     (END_LSB),
-                .HOLD_LSB    (HOLD_LSB),
-                .RELEASE_LSB (REL_LSB),
-                .LANE        (l),
-                .HOLD        (HOLD)
-            ) u_hold (
-                .clk       (clk),
-                .rst_n     (core_rst_n),
-                .bus       (bus),
-                .lane_mask (hold_mask),
-                .lane_end  (hold_end),
-                .lane_pair (hold_pair),
-                .lane_slot (hold_slot),
-                .lane_part (hold_part)
-            );
-
             agg_lane u_lane (
                 .clk                  (clk),
                 .rst_n                (core_rst_n),
@@ -553,11 +520,11 @@ module agg_tile #(
                 .test_mode            (test_mode),
                 .scan_in              ({lane_scan_out[SCAN_HOST], scan_chain[8*l +: 7]}),
                 .scan_out             (lane_scan_out),
-                .pair_mask            (hold_mask),
-                .pair_data            ({lane_group, hold_pair[120 +: 40], lane_group, hold_pair[80 +: 40], lane_group, hold_pair[40 +: 40], lane_group, hold_pair[0 +: 40]}),
-                .pair_slot            (hold_slot),
-                .pair_part            (hold_part),
-                .pair_end             (hold_end),
+                .pair_mask            (bus[MASK_LSB+4*l +: 4]),
+                .pair_data            ({lane_group, bus[120 +: 40], lane_group, bus[80 +: 40], lane_group, bus[40 +: 40], lane_group, bus[0 +: 40]}),
+                .pair_slot            (bus[SLOT_LSB +: 36]),
+                .pair_part            (bus[PART_LSB +: 24]),
+                .pair_end             (bus[END_LSB+l]),
                 .credit_return        (lane_credit_return[l]),
                 .ctl_start            (bus[START_BIT]),
                 .ctl_threshold        (bus[CFG_LSB +: 10]),

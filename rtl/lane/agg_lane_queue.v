@@ -15,13 +15,13 @@ module agg_lane_queue (
   output wire         empty
 );
 
-  localparam DEPTH = 24;
-  localparam WIDTH = 71;
+  localparam DEPTH = 32;
+  localparam WIDTH = 55;
 
   reg [WIDTH-1:0] entry [0:DEPTH-1];
   reg [DEPTH-1:0] head_onehot;
   reg [DEPTH-1:0] tail_onehot;
-  reg [4:0]       count;
+  reg [5:0]       count;
 
   integer e;
   integer i;
@@ -69,12 +69,26 @@ module agg_lane_queue (
     endcase
   end
 
-  // entry writes
+  // entry writes; the group base, the high 16 bits of a pair, is one value for every pair in the queue, so an entry
+  // keeps the low 40 bits and the queue keeps the base of the last pair written
   reg [WIDTH-1:0] slot_entry [0:3];
+  reg [15:0]      group_base;
 
   always @(*) begin
     for (i = 0; i < 4; i = i + 1) begin
-      slot_entry[i] = {write_part[6*i +: 6], write_slot[9*i +: 9], write_pair[56*i +: 56]};
+      slot_entry[i] = {write_part[6*i +: 6], write_slot[9*i +: 9], write_pair[56*i +: 40]};
+    end
+  end
+
+  always @(posedge clk) begin
+    if (write_mask[0]) begin
+      group_base <= write_pair[40 +: 16];
+    end else if (write_mask[1]) begin
+      group_base <= write_pair[96 +: 16];
+    end else if (write_mask[2]) begin
+      group_base <= write_pair[152 +: 16];
+    end else if (write_mask[3]) begin
+      group_base <= write_pair[208 +: 16];
     end
   end
 
@@ -109,29 +123,29 @@ module agg_lane_queue (
     if (reset) begin
       head_onehot <= {{(DEPTH-1){1'b0}}, 1'b1};
       tail_onehot <= {{(DEPTH-1){1'b0}}, 1'b1};
-      count <= 5'd0;
+      count <= 6'd0;
     end else begin
       tail_onehot <= tail_next;
       if (dequeue) begin
         head_onehot <= {head_onehot[DEPTH-2:0], head_onehot[DEPTH-1]};
       end
-      count <= count + {2'b00, write_count} - {4'd0, dequeue};
+      count <= count + {3'b000, write_count} - {5'd0, dequeue};
     end
   end
 
   // head select
   always @(*) begin
-    head_pair = 56'd0;
+    head_pair = {group_base, 40'd0};
     head_slot = 9'd0;
     head_part = 6'd0;
     for (e = 0; e < DEPTH; e = e + 1) begin
-      head_pair = head_pair | ({56{head_onehot[e]}} & entry[e][55:0]);
-      head_slot = head_slot | ({9{head_onehot[e]}} & entry[e][64:56]);
-      head_part = head_part | ({6{head_onehot[e]}} & entry[e][70:65]);
+      head_pair[39:0] = head_pair[39:0] | ({40{head_onehot[e]}} & entry[e][39:0]);
+      head_slot = head_slot | ({9{head_onehot[e]}} & entry[e][48:40]);
+      head_part = head_part | ({6{head_onehot[e]}} & entry[e][54:49]);
     end
   end
 
-  assign empty = (count == 5'd0);
+  assign empty = (count == 6'd0);
   assign head_valid = !empty;
 
 endmodule

@@ -1,7 +1,6 @@
 module agg_crossbar #(
     parameter LANES     = 8,
-    parameter HOLD      = 4,
-    parameter BUS_WIDTH = 307
+    parameter BUS_WIDTH = 291
 ) (
     input  wire                 clk,
     input  wire                 rst_n,
@@ -27,7 +26,6 @@ module agg_crossbar #(
 );
 
     localparam integer LANE_INDEX = LANES;
-    localparam [2:0]   HOLD_DEPTH = HOLD;
     localparam [3:0]   LANE_COUNT = LANE_INDEX[3:0];
 
     // lane of each slot
@@ -71,10 +69,9 @@ module agg_crossbar #(
     reg [4*LANES-1:0]   held_mask;
     reg [4*LANES-1:0]   held_need;
     reg [LANES-1:0]     held_end;
-    reg                 held_replay;
 
     reg [4*LANES-1:0]   credit_at_least;
-    reg [5*LANES-1:0]   credit;
+    reg [6*LANES-1:0]   credit;
     reg [LANES-1:0]     returned;
 
     // need and credit are both thermometer codes of 1 to 4
@@ -86,36 +83,7 @@ module agg_crossbar #(
         end
     endgenerate
 
-    // Holding stage: the column of each lane keeps up to HOLD replay beats
-    // for it. This stage keeps a copy of their needs, so it knows when the
-    // head beat can enter the lane. A beat that addresses a lane goes
-    // straight into it only when that lane holds no beat and has the
-    // credits; a replay beat otherwise goes into the lane's holding stage,
-    // and a stream beat waits.
-    reg  [LANES-1:0]       hold_any;
-    reg  [LANES-1:0]       hold_full;
-    reg  [3*LANES-1:0]     hold_count;
-    reg  [4*HOLD*LANES-1:0] hold_need;
-
-    wire [LANES-1:0] lane_addressed;
-    wire [LANES-1:0] lane_direct_ok;
-    wire [LANES-1:0] lane_accept;
-    wire [LANES-1:0] hold_pop;
-
-    generate
-        for (l = 0; l < LANES; l = l + 1) begin : g_hold_ok
-            wire [3:0] head_need = hold_need[4*HOLD*l +: 4];
-            assign lane_addressed[l] = held_need[4*l] | held_end[l];
-            assign lane_direct_ok[l] = ~hold_any[l] & lane_ok[l];
-            assign lane_accept[l]    = ~lane_addressed[l] | lane_direct_ok[l] | (held_replay & ~hold_full[l]);
-            assign hold_pop[l]        = hold_any[l] & (&(~head_need | credit_at_least[4*l +: 4]));
-        end
-    endgenerate
-
-    wire send = held_valid & (&lane_accept);
-
-    wire [LANES-1:0] direct  = {LANES{send}} & lane_addressed & lane_direct_ok;
-    wire [LANES-1:0] to_hold = {LANES{send}} & lane_addressed & ~lane_direct_ok;
+    wire send = held_valid & (&lane_ok);
 
     assign advance = ~held_valid | send;
 
@@ -128,46 +96,14 @@ module agg_crossbar #(
 
     always @(posedge clk) begin
         if (advance) begin
-            held_pair   <= in_pair;
-            held_slot   <= in_slot;
-            held_part   <= in_part;
-            held_mask   <= lane_mask;
-            held_need   <= lane_need;
-            held_end    <= in_end;
-            held_replay <= in_replay;
+            held_pair <= in_pair;
+            held_slot <= in_slot;
+            held_part <= in_part;
+            held_mask <= lane_mask;
+            held_need <= lane_need;
+            held_end  <= in_end;
         end
     end
-
-    // holding stage bookkeeping: a shift register of needs, head first
-    generate
-        for (l = 0; l < LANES; l = l + 1) begin : g_hold
-            wire [2:0] count      = hold_count[3*l +: 3];
-            wire [2:0] kept_count = count - {2'd0, hold_pop[l]};
-            wire [2:0] next_count = kept_count + {2'd0, to_hold[l]};
-            integer e;
-
-            always @(posedge clk) begin
-                if (!rst_n) begin
-                    hold_count[3*l +: 3] <= 3'd0;
-                    hold_any[l]          <= 1'b0;
-                    hold_full[l]         <= 1'b0;
-                end else begin
-                    hold_count[3*l +: 3] <= next_count;
-                    hold_any[l]          <= next_count != 3'd0;
-                    hold_full[l]         <= next_count == HOLD_DEPTH;
-                end
-            end
-
-            always @(posedge clk) begin
-                for (e = 0; e < HOLD; e = e + 1) begin
-                    if (to_hold[l] && {29'd0, kept_count} == e)
-                        hold_need[4*HOLD*l + 4*e +: 4] <= held_need[4*l +: 4];
-                    else if (hold_pop[l] && e < HOLD - 1)
-                        hold_need[4*HOLD*l + 4*e +: 4] <= hold_need[4*HOLD*l + 4*(e+1) +: 4];
-                end
-            end
-        end
-    endgenerate
 
     // credit counters
     always @(posedge clk) begin
@@ -179,23 +115,22 @@ module agg_crossbar #(
 
     generate
         for (l = 0; l < LANES; l = l + 1) begin : g_credit
-            // a lane takes either its held head beat or the beat sent to it
-            wire [3:0] need     = hold_pop[l] ? hold_need[4*HOLD*l +: 4] : held_need[4*l +: 4];
+            wire [3:0] need     = held_need[4*l +: 4];
             wire [2:0] taken    = {2'd0, need[0]} + {2'd0, need[1]} + {2'd0, need[2]} + {2'd0, need[3]};
-            wire [4:0] kept     = credit[5*l +: 5] + {4'd0, returned[l]};
-            wire [4:0] spent    = kept - {2'd0, taken};
-            wire [4:0] next     = (hold_pop[l] | direct[l]) ? spent : kept;
+            wire [5:0] kept     = credit[6*l +: 6] + {5'd0, returned[l]};
+            wire [5:0] spent    = kept - {3'd0, taken};
+            wire [5:0] next     = send ? spent : kept;
 
             always @(posedge clk) begin
                 if (!rst_n) begin
-                    credit[5*l +: 5]          <= 5'd24;
+                    credit[6*l +: 6]          <= 6'd32;
                     credit_at_least[4*l +: 4] <= 4'b1111;
                 end else begin
-                    credit[5*l +: 5]          <= next;
-                    credit_at_least[4*l]      <= next >= 5'd1;
-                    credit_at_least[4*l+1]    <= next >= 5'd2;
-                    credit_at_least[4*l+2]    <= next >= 5'd3;
-                    credit_at_least[4*l+3]    <= next >= 5'd4;
+                    credit[6*l +: 6]          <= next;
+                    credit_at_least[4*l]      <= next >= 6'd1;
+                    credit_at_least[4*l+1]    <= next >= 6'd2;
+                    credit_at_least[4*l+2]    <= next >= 6'd3;
+                    credit_at_least[4*l+3]    <= next >= 6'd4;
                 end
             end
         end
@@ -203,7 +138,6 @@ module agg_crossbar #(
 
     // broadcast bus into the first column
     assign bus = {group_base, capacity, threshold, query_start,
-                  hold_pop, to_hold,
                   held_end & {LANES{send}},
                   held_mask & {4*LANES{send}},
                   held_part, held_slot, held_pair};
