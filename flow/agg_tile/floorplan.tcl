@@ -125,31 +125,6 @@ for {set column 1} {$column < $columns} {incr column} {
 tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance_um \
     -halo_width_x $lane_halo_um -halo_width_y $lane_pin_halo_um
 
-# The write data queue's output register drives m_axi_wdata and its pop takes m_axi_wready, so these stay in the
-# south strip under the memory port's pins. A build with a central replay stage pulled the queue to the tile's east
-# end, and the port paths missed setup by 183 ps. Held whole in the south strip or the west strip, the queue's wires
-# asked for three to six times the tracks there, so its entries stay free.
-set queue_x0 [expr {max(0.0, $west_strip - 4.0 - $write_queue_reach_um)}]
-set queue_x1 [expr {$south_pin_limit_um + $write_queue_reach_um}]
-set queue_region [odb::dbRegion_create $block write_queue]
-odb::dbBox_create $queue_region [dbu $queue_x0] 0 [dbu $queue_x1] [dbu $south_strip]
-set queue_group [odb::dbGroup_create $queue_region write_queue]
-set queue_cells 0
-foreach inst [$block getInsts] {
-    foreach pattern $write_queue_cells {
-        if {[string match $pattern [$inst getName]]} {
-            $queue_group addInst $inst
-            incr queue_cells
-            break
-        }
-    }
-}
-if {$queue_cells == 0} {
-    puts "error: no cell matches $write_queue_cells"
-    exit 1
-}
-puts [format "write queue: %d cells in %.1f to %.1f um by 0 to %.1f um" $queue_cells $queue_x0 $queue_x1 $south_strip]
-
 puts [format "tile %.3f x %.3f um, lane %.3f x %.3f um, west strip %.3f um, south strip %.3f um, spine %.3f um, \
     channels %.3f um" $tile_width $tile_height $lane_width $lane_height $west_strip $south_strip $spine $channel]
 puts [format "keep-out %.3f x %.3f um, %.2f%% of the tile" $west_strip $keepout_height \

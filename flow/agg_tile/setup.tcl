@@ -20,8 +20,6 @@ set macro_x_grid 0.576
 set macro_y_grid 0.576
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance_um 25
-set write_queue_cells {u_write.u_w_queue.head_* u_write.u_w_queue.read_ptr* u_write.u_w_queue.count*}
-set write_queue_reach_um 20.0
 
 # pins
 set pin_layers_horizontal {M4 M6}
