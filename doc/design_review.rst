@@ -8,9 +8,12 @@ specification and the RTL were written. DR-12 to DR-16 come from a second
 review of the fixed plan. Their fixes are stated in :doc:`interface` and
 :doc:`spec`. DR-19 to DR-26 come from a review of both routed levels at RTL
 freeze. DR-27 to DR-29 come from the tile's failures in a whole sign-off
-run of the new outline. DR-30 to DR-39 come from a review of the replay
-holding stage, made from the requirements and the changed specification
-alone, after the RTL of the stage had been drafted for the rate runs.
+run of the new outline. DR-30 to DR-39 come from a review of a replay
+holding stage beside each lane, made from the requirements and the changed
+specification alone, after the RTL of the stage had been drafted for the
+rate runs. The stage was then taken out, because it did not route, and
+their fixes stand only where the table says so. DR-40 to DR-46 come from a
+review of the deeper lane queue that replaced it, made the same way.
 
 Testbench runs are selected with ``+test=NAME``. Physical findings are
 covered by the floorplan check and by the run records in ``runs/``.
@@ -348,7 +351,7 @@ covered by the floorplan check and by the run records in ``runs/``.
        size table nor the floorplan. They add about 6,300 registers to the
        spine's 11,580, placed beside the lanes.
      - medium
-     - The size table has a row for the stages, from the tile's synthesis
+     - Stage taken out. The size table has a row for the stages, from the tile's synthesis
        before and after the change. The stages are placed by the data
        flow next to their lanes, and the write queue is held under the
        memory port by a placement region. The stages are not clock-gated.
@@ -358,7 +361,7 @@ covered by the floorplan check and by the run records in ``runs/``.
      - The depth of 4 rested on runs of a central stage that released one
        held beat a cycle over the bus, at 7 lanes only.
      - medium
-     - The depth is taken from runs of the column stage at depths 2 to 4
+     - Stage taken out. The depth is taken from runs of the column stage at depths 2 to 4
        and at 6, 7 and 8 lanes, given in :doc:`spec` (Spill and replay).
      - ``spill1`` in sign-off's bench check, and ``make bench-lanes`` at
        6 and 8 lanes.
@@ -367,7 +370,7 @@ covered by the floorplan check and by the run records in ``runs/``.
        or if the release path had one register more than the bus path,
        two beats would meet at the lane's input and one would be lost.
      - low
-     - The decisions use the counts at the start of the cycle, and both
+     - Stage taken out. The decisions use the counts at the start of the cycle, and both
        paths run from the column's registers through one multiplexer.
      - ``spill1``, ``spill2`` and ``replay_order``, and the holding stage's
        protocol model.
@@ -375,7 +378,7 @@ covered by the floorplan check and by the run records in ``runs/``.
      - The held data are not reset, while the specification said that
        every register but the START holding registers was.
      - low
-     - The reset rule names the unreset data registers of the spine. A
+     - Stage taken out. The reset rule names the unreset data registers of the spine. A
        held entry reaches the lane only through a release, after a beat
        has been sent into the stage.
      - The four-state simulation (``make four-state``) and the
@@ -385,7 +388,7 @@ covered by the floorplan check and by the run records in ``runs/``.
        taken zeros for GROUP_BASE from a held beat and the true value from
        a direct one, two copies of one pair would differ.
      - low
-     - The lane takes GROUP_BASE from the bus for held and direct beats.
+     - Stage taken out. The lane takes GROUP_BASE from the bus for held and direct beats.
      - The ``groups`` and ``spill2`` runs.
    * - DR-35
      - It was not stated that a read beat with an error response loses its
@@ -398,7 +401,7 @@ covered by the floorplan check and by the run records in ``runs/``.
      - The stream beat's condition of an empty holding stage is always
        met, because stream and replay beats never meet in a query.
      - low
-     - The specification states it. The condition shares its logic with
+     - Stage taken out. The specification states it. The condition shares its logic with
        the direct path of replay beats, which the replay runs need.
      - Sign-off's mutant check on the tile.
    * - DR-37
@@ -406,7 +409,7 @@ covered by the floorplan check and by the run records in ``runs/``.
        happens at the two new meeting points, and when ``m_axi_rready`` is
        low.
      - low
-     - Two rows in the table and the ``m_axi_rready`` entry of
+     - Stage taken out. Two rows in the table and the ``m_axi_rready`` entry of
        :doc:`interface`.
      - ``spill1`` and ``replay_order``.
    * - DR-38
@@ -420,6 +423,62 @@ covered by the floorplan check and by the run records in ``runs/``.
    * - DR-39
      - The protocol model did not cover the holding stage.
      - low
-     - A model of one lane's holding stage, with its delays, end-only and
+     - Stage taken out. A model of one lane's holding stage, with its delays, end-only and
        error beats and resets (:doc:`model`).
      - ``make model``.
+   * - DR-40
+     - The replay rate reaches the bound with 7 lanes only, from one run
+       (3.642, about 9 idle cycles of margin). With 6 and 8 lanes it stays
+       below, because a read beat for a lane without credit holds the read
+       data of every lane.
+     - medium
+     - Open. The specification gives the 6- and 8-lane figures. Reserving
+       a lane's credits when its read burst is issued was proposed and not
+       built.
+     - ``spill1`` in sign-off's bench check, and ``make bench-lanes`` at 6
+       and 8 lanes.
+   * - DR-41
+     - Where GROUP_BASE replaces the high 16 bits of a pair was not
+       stated. Replaced before the filter, an in-block pair that follows
+       an out-of-block pair with the same low 40 bits would be dropped.
+     - low
+     - The specification states that the filter and the out-of-block
+       check read the whole pair, and that only the bus carries 40 bits
+       beside GROUP_BASE.
+     - The ``groups`` and ``dups`` runs.
+   * - DR-42
+     - The end-of-phase flush was not tied to an empty queue, and a deeper
+       queue holds more pairs behind the end marker.
+     - low
+     - The lane requests its next phase only with its end marker taken and
+       its queue and pipeline empty, as the specification states.
+     - ``spill2`` and ``replay_order``.
+   * - DR-43
+     - The interface still gave a 24-entry queue, and the credit rules at
+       their limits were not written. A 5-bit count loaded with 32 would
+       read 0.
+     - low
+     - The count is 6 bits, runs from 0 to 32 and is updated every cycle
+       by sends and returns. End markers and error pairs take no credit.
+       The interface gives 32 entries.
+     - ``spill1``, ``axi_errors`` and the ``workload`` run.
+   * - DR-44
+     - The rule for the high bits of ``pair_data`` could not be checked at
+       the lane's port, and the copy's load was not stated.
+     - low
+     - The high bits must be equal between one ``ctl_start`` and the next,
+       and the copy loads from a slot whose mask bit is set.
+     - The ``groups`` run, whose GROUP_BASE is not 0.
+   * - DR-45
+     - The credit round trip of about 5 entries ignores the broadcast
+       chain's register per column, which makes the east column's longer.
+     - low
+     - Not derived again. With 27 of 32 entries left the resident bound
+       holds with a wide margin at 6 to 8 lanes.
+     - The ``workload`` run at 6, 7 and 8 lanes.
+   * - DR-46
+     - The 6- and 8-lane replay figures were only in a run record, cited by
+       file name.
+     - low
+     - The specification gives them and cites the record by title.
+     - None (documentation).

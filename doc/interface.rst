@@ -226,7 +226,7 @@ not ports.
    * - ``m_axi_rvalid``, ``m_axi_rready``
      - in, out
      - ``m_axi_rready`` is low during reset and while the crossbar keeps a
-       read beat for a lane whose holding stage is full.
+       read beat for a lane without queue credit.
    * - ``m_axi_rid[7:0]``
      - in
      - Bits 6:4 name the lane that the beat goes to. Bits 3:0 are ignored,
@@ -553,7 +553,11 @@ where it enters the lane and every output is driven by a register.
      - Bit i set: broadcast slot i holds a pair for this lane.
    * - ``pair_data[223:0]``
      - in
-     - Slot i's pair ``{group, value}`` in bits ``[56*i+55 : 56*i]``.
+     - Slot i's pair ``{group, value}`` in bits ``[56*i+55 : 56*i]``. The
+       high 16 bits of the group (GROUP_BASE) must be equal for every pair
+       between one ``ctl_start`` and the next. The queue loads its one copy
+       of them from a slot whose mask bit is set, as it writes that entry.
+       The tile gives every slot the query's GROUP_BASE.
    * - ``pair_slot[35:0]``
      - in
      - Slot i's set slot in bits ``[9*i+8 : 9*i]``.
@@ -567,7 +571,7 @@ where it enters the lane and every output is driven by a register.
        lane requested last) has been presented, in this cycle or before.
    * - ``credit_return``
      - out
-     - One entry of the lane's 24-entry input queue was freed.
+     - One entry of the lane's 32-entry input queue was freed.
    * - ``ctl_start``
      - in
      - One-cycle pulse: a query starts. It arrives before any pair of the

@@ -73,13 +73,19 @@ pair. The hash gives the set slot ``h[8:0]``, the level-1 partition
 whether it comes from the stream or from a replay.
 
 The crossbar broadcasts the kept pairs of a beat with one select mask per
-lane. A lane writes its pairs of a beat into its 24-entry input queue in
+lane. A lane writes its pairs of a beat into its 32-entry input queue in
 slot order, so every lane sees its pairs in stream order. The spine keeps a
-credit count per lane, initially 24, takes one credit for every pair
-that enters the lane and gets it back on ``credit_return``. A stream beat
-is accepted only when every lane that it addresses has a credit for each
-of its pairs and holds no replay beat (see Spill and replay). Otherwise
-``s_axis_tready`` falls and the beat waits.
+credit count per lane, initially 32, takes one credit for every pair it
+sends and gets it back on ``credit_return``. The count runs from 0 to 32
+and is updated every cycle by the pairs sent and the credit returned. An
+end marker and the pairs of an error beat take no credit. A beat is
+accepted only when every lane that it addresses has a credit for each of
+its pairs. Otherwise ``s_axis_tready`` falls and the beat waits.
+
+The duplicate filter and the out-of-block check read the whole 56-bit
+pair. Only the kept pairs' low 40 bits go on the broadcast bus, beside the
+query's GROUP_BASE, which the lanes take as the high 16 bits of every
+pair. Replayed records get GROUP_BASE the same way.
 
 Lanes are numbered 0 to ``LANES - 1``. The top row holds lanes 0 to
 ``ceil(LANES/2) - 1`` and the bottom row the rest, both from west to east,
@@ -253,112 +259,53 @@ channel at one beat per cycle, issues the replay reads of each lane (one
 burst sequence per lane at a time) and routes read beats to their lane by
 ``rid``.
 
-Replay beats are held beside their lane. The lane's column has a holding
-stage of ``HOLD`` = 2 beats for each lane, each with the beat's four
-pairs, slots and partitions, its select mask and its end marker
-(225 bits). The crossbar decides for every beat, and sends the decision
-on the broadcast bus with the beat, so each holding stage only stores
-and releases:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Beat for lane ``l``
-     - Condition
-     - Action
-   * - Any beat
-     - lane ``l`` holds no beat and has a credit for each pair
-     - enters the lane from the bus
-   * - Replay beat
-     - otherwise, and the holding stage has room
-     - goes into the holding stage (``to_hold[l]``)
-   * - Replay beat
-     - the holding stage is full
-     - waits in the crossbar
-   * - Stream beat
-     - lane ``l`` holds a beat or lacks credit
-     - waits in the crossbar
-   * - Held beat at the head
-     - lane ``l`` has a credit for each of its pairs
-     - enters the lane (``hold_pop[l]``)
-
-Every lane can take its held head beat in the same cycle, and the bus
-carries one beat besides. A lane therefore receives its pairs and end
-marker in the order of the read data, one beat a cycle at most, and sees
-the same input as without the stage, only at other times. The crossbar
-keeps the count and the pair counts of each holding stage, takes credits
-when a beat enters the lane, and decides from registers only. Its count
-is the one at the start of the cycle, so a release in that cycle neither
-lets a new beat in directly nor makes room for it, and a beat that finds
-the stage full goes in one cycle after the release.
-
-A held beat keeps the 40 low bits of each pair. The lane takes the high
-16 bits (GROUP_BASE) from the bus, where they stay constant for the whole
-query, for held and direct beats alike. The released head and a direct
-beat both go from the column's registers through the same multiplexer to
-the lane's input registers, so either reaches the lane the same number of
-cycles after the crossbar's decision.
-
 A read beat with an error response loses its pairs at the ingress. With
 its region's end marker it becomes an end-only beat, which needs no
-credit and follows the rules above. Without one it addresses no lane and
-leaves the crossbar without using the bus. Stream beats and replay beats
-never meet in a query, because every lane replays only after the stream
-has ended and every stage is empty when a query ends. The stream beat's
-condition is therefore met by the order of the phases. It shares its
-logic with the direct path of replay beats.
+credit. Without one it addresses no lane and leaves the crossbar without
+using the bus. A read beat for a lane that lacks credit waits in the
+crossbar, and the read data of every lane wait behind it. A lane raises
+its next replay request only after the previous phase is complete, with
+its end marker taken and its queue and pipeline empty.
 
-A lane raises its next replay request only after the previous phase is
-complete, with its end marker taken and its queue and pipeline empty, so
-held beats never mix two phases. The holding stage's pointers are reset
-with the core, and its data are not reset. A held entry reaches the lane
-only through a release, which the crossbar gives only after it has sent a
-beat into that stage since the reset.
-
-The depth follows from the idle read cycles. In the ``spill1`` replay
-window of about 803 cycles the read channel stood idle for 131 cycles, 109
-of them with read data waiting behind a beat for a lane without credit,
-and never more than two lanes held such a beat. While the memory returns
-one lane's bursts back to back, that lane takes 24 records on credit and
-then one beat every four cycles, so each beat that its holding stage
-absorbs frees the channel for about three cycles. The ``spill1`` run gave
-these replay rates (records per cycle, bound 3.6):
+The queue depth follows from the idle read cycles. In the ``spill1``
+replay window of about 803 cycles with 24 entries, the read channel stood
+idle for 131 cycles, 109 of them with read data waiting behind a beat for
+a lane without credit, and never more than two lanes held such a beat.
+While the memory returns one lane's bursts back to back, that lane takes
+its credits and then one beat every four cycles, so each four entries
+more free the channel for about three cycles of such a run. The
+``spill1`` run gave these replay rates (records per cycle, bound 3.6)
+with 7 lanes:
 
 .. list-table::
    :header-rows: 1
 
-   * - ``HOLD``
-     - 6 lanes
-     - 7 lanes
-     - 8 lanes
-   * - none
-     - 2.992
+   * - Queue entries
+     - Replay rate
+   * - 24
      - 3.319
-     - 3.213
-   * - 1
-     -
-     - 3.258
-     -
-   * - 2
-     - 3.152
-     - 3.623
-     - 3.436
-   * - 3
-     - 3.196
-     - 3.667
-     - 3.487
-   * - 4
-     - 3.329
-     - 3.759
-     - 3.499
+   * - 32
+     - 3.642
+   * - 40
+     - 3.718
 
-Two is the smallest depth that reaches the bound with seven lanes, and it
-costs half the registers of four, which the spine could not place. No
-depth up to four reaches it with six or eight lanes. There the lanes'
-bursts return in step and more often than the stages absorb, so the
-replay rate stays open at those counts. One entry alone is slower than
-none, because a beat that finds the entry full goes in only in the cycle
-after the release.
+Thirty-two is the depth taken. It reaches the bound with seven lanes,
+inside the lane where the queue already is. The queue keeps the low 40
+bits of each pair and one copy of GROUP_BASE, the high 16 bits, which is
+the same for every pair of a query. Its 32 entries of 55 bits therefore
+take about the registers of the 24 entries of 71 bits before (1,776
+against 1,704).
+A holding stage of two to four beats a lane beside the lanes in the spine
+reached 3.62 to 3.76 in the bench, but its registers did not fit the
+spine, and its wires crowded the spine at global route
+(run record *Replay rate at the memory-port bound*).
+
+With 32 entries the ``spill1`` replay rate is 3.191 with six lanes and
+3.167 with eight. No depth that was run reaches the bound with six or eight
+lanes, because a read beat for a lane without credit holds the read data of
+every lane, so the replay rate stays open at those counts. Reserving a
+lane's credits when its read burst is issued would remove that wait, and
+was not built.
 
 Results
 -------
@@ -477,12 +424,9 @@ follows.
      - The drain pauses. Nothing is lost or repeated.
    * - Ingress beat while lanes lack credits
      - ``s_axis_tready`` is low and the beat waits.
-   * - Held beat and a new replay beat of one lane
-     - Held beats enter the lane first, one a cycle, and the new beat is
-       held behind them.
-   * - Read beat for a lane whose holding stage is full
+   * - Read beat for a lane without queue credit
      - ``m_axi_rready`` is low and the read data of every lane wait until
-       that lane's head beat has entered it.
+       that lane has the credits.
 
 Resets
 ------
@@ -536,7 +480,7 @@ Minimum lengths
 
 Every control register has a synchronous reset. The START holding
 registers are not reset, nor are the data registers of the spine's
-pipelines (pairs, slots, partitions and held beats), whose valid bits,
+pipelines (pairs, slots and partitions), whose valid bits,
 masks and end markers are. Each clock must therefore run during its reset, and a register is cleared
 at the first edge at which it sees the reset. Only the reset distribution
 and the clock-domain handshakes take longer. The SRAM contents are cleared
@@ -577,8 +521,8 @@ Resident throughput
    6). A beat brings up to four pairs to one lane, so a queue grows in
    bursts. For these arrivals the probability that a queue holds more
    than ``n`` entries falls by a factor of about 4.9 per entry with 8
-   lanes and 2.7 with 6. Of the 24 entries, about 5 are taken up by the
-   credit round trip, and the remaining 19 fill less than once in
+   lanes and 2.7 with 6. Of the 32 entries, about 5 are taken up by the
+   credit round trip, and the remaining 27 fill less than once in
    ``10**8`` cycles with 6 lanes. The ``workload`` run prints
    ``FIGURE resident_pairs_per_cycle X`` and must reach 4.0.
 
