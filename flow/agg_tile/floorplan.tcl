@@ -118,7 +118,9 @@ for {set column 1} {$column < $columns} {incr column} {
     set x1 [expr {$lane_x0 + $column * ($lane_width + $channel)}]
     set x0 [expr {$x1 - $channel}]
     partial_blockage -region [list $x0 $spine_y1 $x1 [expr {$spine_y1 + $lane_height}]] -max_density $spine_max_density
-    if {$column < $bottom_lanes} {
+    # the channel between the last bottom lane and the empty slot too: packed full, its cells left 2,595 faults of
+    # the detailed route over that lane's east edge
+    if {$column <= $bottom_lanes} {
         partial_blockage -region [list $x0 $south_strip $x1 $spine_y0] -max_density $spine_max_density
     }
 }
