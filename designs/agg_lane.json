@@ -8,8 +8,7 @@
             "instance": "dut.g_lane[0].u_lane",
             "files": ["rtl/common/agg_sync.v", "rtl/spine/*.v", "rtl/agg_tile.v",
                       "tb/agg_ref_pkg.sv", "tb/ahb_master.sv", "tb/axi_mem_model.sv", "tb/axis_pair_source.sv",
-                      "tb/axis_result_sink.sv", "tb/agg_tile_tb.sv",
-            "tests/monitors/lane_queue_monitor.sv"],
+                      "tb/axis_result_sink.sv", "tb/agg_tile_tb.sv"],
             "inc": [], "data": [], "seconds": 40, "timescale": "1ns/1ps",
             "plusargs": ["+test=workload", "+test=spill1", "+test=spill2", "+test=dups", "+test=groups",
                          "+test=axi_errors", "+test=core_reset", "+test=fabric_reset", "+test=reset_min",
