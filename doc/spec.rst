@@ -696,6 +696,9 @@ lanes, by unit, and the requirements' figure stands beside each total. The
 spine's units are counted with the hierarchy kept, which leaves the
 inverters between units at the tile level and repairs less than the flat
 synthesis, so they add up to about 39,800 against the spine's 40,700.
+The totals are those of the RTL with the 32-entry lane queue, whose spine
+differs from the frozen one only in its 6-bit credit counts, so the units
+keep their frozen counts.
 
 .. list-table::
    :header-rows: 1
@@ -750,15 +753,15 @@ synthesis, so they add up to about 39,800 against the spine's 40,700.
      -
    * - Spine
      - about 16,000
-     - 40,700 (48,100 placed)
+     - 40,800 (48,200 placed)
      - 11,580
    * - Lane
      - about 24,000
-     - 26,400 (29,100 placed)
-     - 5,950
+     - 25,600 (28,200 placed)
+     - 6,040
    * - Tile
      - about 208,000 placed
-     - 251,900 placed
+     - 245,400 placed
      -
 
 The write data queue alone takes a quarter of the spine. It needs its 12

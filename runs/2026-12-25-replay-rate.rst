@@ -192,6 +192,17 @@ The region was taken out, and the second build went on to detailed
 routing. The scan swap now keeps a flop's region group, which it had
 dropped in the first holding-stage build.
 
+Lane mutants
+------------
+
+The lane's mutant draw on the new RTL caught 25 of 30 (83.3% against 85%).
+Survivor 17 holds a queue partition bit at 1. A monitor bound into the
+lane's queue, which checks every dequeued pair against its own hash, made
+all 12 bench runs fail on that mutant and passed all 12 on the RTL
+(sign-off's bench check on a patched copy). Sign-off's design check then
+refused the bench, because it reaches inside the design, so the monitor
+was taken out and the score stays listed.
+
 Not checked
 -----------
 
