@@ -195,8 +195,8 @@ worst port paths at these budgets, from sign-off's slack check, in ps:
    :header-rows: 1
 
    * - Path
-     - Base (release run)
-     - ECO (clock and slack checks on the same build)
+     - Base, release 1.0
+     - ECO, release 1.0 (clock and slack checks on the same build)
    * - input setup, SS
      - +24.4 or more (the worst path is inside)
      - +20.5 (``m_axi_wready``)
@@ -205,9 +205,13 @@ worst port paths at these budgets, from sign-off's slack check, in ps:
      - +78.0 (``m_axi_araddr``)
    * - output hold, FF
      - +58.1 (``m_axi_wdata``)
-     - +58.0 (``m_axi_wdata``) The
-test ports are constrained in ``shift`` only, and ``scan_en`` and
-``test_mode`` are static in ``func``.
+     - +58.0 (``m_axi_wdata``)
+
+On the base with the 32-entry lane queue, sign-off's slack check passed
+with a worst setup slack of +44.9 ps at SS and a worst hold slack of
++8.6 ps at FF. Its port paths were not broken out, and the revision's
+sign-off has not run on that base. The test ports are constrained in
+``shift`` only, and ``scan_en`` and ``test_mode`` are static in ``func``.
 
 Outline, pins and keep-out
 --------------------------

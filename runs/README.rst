@@ -232,3 +232,53 @@ that sign-off judges.
      - 0
      - 0
      - 137,106 die
+   * - 2026-12-25
+     - ``2026-12-25-replay-rate.rst``
+     - ``agg_tile``, holding stage of 2 beats a lane beside the lanes, best of seven builds
+     - global route, stopped
+     - -25.0 ps after the clock tree
+     - 
+     - 
+     - 11 edges after repair (GRT-0232)
+     - 
+     - 137,106 die
+   * - 2026-12-25
+     - ``2026-12-25-replay-rate.rst``
+     - ``agg_tile``, 32-entry lane queue, write-queue region
+     - global route, stopped
+     - -71.0 ps
+     - -5,287 ps
+     - +12.0 ps
+     - 0
+     - 
+     - 137,106 die
+   * - 2026-12-25
+     - ``2026-12-25-replay-rate.rst``
+     - ``agg_tile``, 32-entry lane queue, release 1.0 floorplan
+     - detailed route, stopped
+     - +9.1 ps at global route
+     - 0
+     - +12.0 ps
+     - 0
+     - 2,595
+     - 137,106 die
+   * - 2026-12-25
+     - ``2026-12-25-replay-rate.rst``
+     - ``agg_tile``, 32-entry lane queue, channel beside the empty slot capped
+     - GDS, views, sign-off (FAIL on ``levels`` and a stale pending row), own checks
+     - +44.9 ps
+     - 0
+     - +8.6 ps
+     - 0
+     - 0
+     - 137,106 die, 8,780 cells
+   * - 2026-12-25
+     - ``2026-12-25-replay-rate.rst``
+     - ``agg_tile`` ECO revision on that base
+     - GDS, views, own checks (sign-off not run)
+     - -51.7 ps in the stage's timing, with its 50 ps port margin
+     - -39,284 ps
+     - +8.4 ps
+     - 0
+     - 0
+     - 137,106 die
