@@ -300,19 +300,19 @@ scheme = "synchroniser"
 from = ["u_registers.start_config", "u_control.snapshot"]
 reason = "configuration and snapshot words, held stable by their handshake from before the request until after the acknowledge, each bit into a two-flop synchroniser"
 
-# cells disturbed on the spine, each kind at most 2% of its 64,578 cells in the base (the stage log gives the count)
+# cells disturbed on the spine, each kind at most 2% of its 59,549 cells in the base (the stage log gives the count)
 [[goal]]
 figure = "cells_added"
-max = 1291
+max = 1190
 
 [[goal]]
 figure = "cells_removed"
-max = 1291
+max = 1190
 
 [[goal]]
 figure = "cells_resized"
-max = 1291
+max = 1190
 
 [[goal]]
 figure = "cells_moved"
-max = 1291
+max = 1190
