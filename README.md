@@ -18,89 +18,108 @@ Seven lanes were chosen at trial synthesis as the count nearest the planned
 
 ## Status
 
-Release 1.0 is commit `e697e67`. Its release run, one
-`make signoff SIGNOFF_RUN_FLAGS=--record` from a fresh clone of that commit
-in an environment holding only an empty HOME, PATH and LANG, ran from 17:34
-to 23:28 UTC on 2026-12-24 through both levels of both revisions
-(`runs/2026-12-24-release-1.0-run.rst`). Later commits touch only the
-README and `runs/`. Every figure below comes from that run. It rebuilt
-every layout from committed files; the lane's, the base tile's and the
-revision's final DEF equal those of the earlier builds byte for byte.
-`make signoff` ends with an error because `make eq-eco` fails, which is
-listed. `.ci/run` passed on a clean clone of `e694dca` with an empty HOME and
-four sign-off cores.
+The replay rate now reaches its bound in the RTL: each lane's input queue
+has 32 entries of 55 bits, with one copy of GROUP_BASE, and the spine gives
+32 credits a lane (`runs/2026-12-25-replay-rate.rst`). `spill1` replays
+3.642 records per cycle against 3.6 with seven lanes, and every other bench
+figure is unchanged. A holding stage beside each lane in the spine reached
+the rate too but did not route, and was taken out. The lane and the base
+tile were rebuilt on this RTL; the ECO revision was rebuilt from the new
+base's routed tile.
 
-Neither revision of `agg_tile` is signed off: both end SIGNOFF OPEN, on
-the listed replay miss alone. Every failed item stands in `signoff/pending`
-with its best figure and cause. `agg_lane` is signed off (SIGNOFF PASS) and
-serves both revisions unchanged. The RTL is the frozen design of `f5cfaf8`
-with one later change, the tile's scan wiring
-(`runs/2026-12-23-scan-balance.rst`).
+Release 1.1 is not cut. No clean-checkout `make signoff` of the new RTL has
+run. The figures below come from builds in the working tree of the design
+files of commit `dec35f8` (RTL, flow and constraints are unchanged since),
+made between 05:51 and 08:20 UTC on 2026-12-25 with signoff 1.6d. The
+lane's second sign-off ran at `f4bfbd4`, and `runs/signoff.csv` holds the
+figures of the base's run and of that lane run.
 
 Verdicts:
 
-- `agg_lane`: SIGNOFF PASS, 28 checks. It serves both revisions.
-- `agg_tile`, base revision: SIGNOFF OPEN. 28 checks pass, slew and drop
-  among them; goals stay open on the replay rate, 3.319 against 3.6.
-- `agg_tile`, ECO revision: SIGNOFF OPEN. 29 checks pass (lock, frozen
-  with 0 changes to the clock tree, logic and outline, slack, electrical,
-  drop 0.99%, DRC, LVS and routing among them); goals stay open on the
-  base's replay rate alone. Disturbed: 2 added, 0 removed, 529 resized and
-  360 moved against 1,291.
-- The revision's own equivalence check (`make eq-eco`) failed without an
-  answer, as listed.
-- The project's own checks: all pass, and each failing case fails as it
-  should.
+- `agg_tile`, base revision: SIGNOFF FAIL on two items only. Its other 27
+  checks pass, the replay goal among them (3.642), with setup +44.9 ps at
+  SS and hold +8.6 ps at FF, drop 1.12%, DRC and LVS clean. `levels` fails
+  because the lane's report said FAIL, and `goals` because the pending row
+  of the replay rate no longer failed; that row is now removed. The run
+  recorded its figures in `runs/signoff.csv`. After the lane's second run
+  (below), a `--only levels,goals` run marks `levels` open, following the
+  lane's open item; its goals need the whole run's figures.
+- `agg_lane`: SIGNOFF OPEN, 27 checks pass (setup +353.4 ps, hold +9.4
+  ps, drop 0.55%, 57.0 mW, DRC and LVS clean); open on its mutant score
+  alone, 83.3% of all against 85% (control 80%), listed. The run recorded
+  its figures in `runs/signoff.csv`.
+- `agg_tile`, ECO revision: rebuilt from the new base's routed tile, with
+  its own checks passing (clock network equal to the base's, lanes equal,
+  disturbed 0 added, 0 removed, 278 resized and 291 moved against 1,190),
+  but its sign-off was not run on this base (open). The stage's own
+  timing, which holds the memory port 50 ps inside its budget, ends at
+  -51.7 ps on that port at SS.
+- The revision's own equivalence check (`make eq-eco`) now passes as a
+  chain of three complete proofs (`runs/2026-12-25-eco-equivalence.rst`),
+  and fails on a netlist with one register tied high.
+- The project's own checks of the base: flat timing, latency, floorplan,
+  power sources, gate checks (12 of 12), scan shift and the four-state run
+  pass, and each failing case fails as it should.
+  `make check-targets` passes 4 of 4 after both sign-offs, with the drop
+  of both levels at 1.67% against 3%, and its failing case fails.
+
+Release 1.0 stays buildable from its commit `e697e67`. Its release run
+(`runs/2026-12-24-release-1.0-run.rst`) gave `agg_lane` SIGNOFF PASS (28
+checks), and both revisions of `agg_tile` SIGNOFF OPEN on the replay rate
+alone (3.319 against 3.6).
 
 | Target | Specification | Base revision | ECO revision | Source |
 |---|---|---|---|---|
-| clock | 900 MHz at SS, 5% OCV, 33 ps setup and 8 ps hold uncertainty | lane setup +318.4 ps, hold +10.6 ps; tile setup +24.4 ps, hold +4.3 ps | tile setup +20.5 ps, hold +4.3 ps | sign-off |
-| memory port budget | 45% of the period (base), 55% (ECO) | output setup +194.4 ps | 611 ps in the constraints, timed by sign-off (+20.5 ps on `m_axi_wready`); the command's audit binds the locked 45% (open, `tool:`) | sign-off, `make eco` timing |
-| result pins | east edge (base), east third of the south edge (ECO) | east edge, y 20.4 to 58.0 um | south edge, x 361.740 to 403.500 um, packer's cells around x 386.9 um | `make eco` log |
-| ECO disturbance | at most 2% of the spine's instances of each kind (1,291), lane master unchanged | | 2 added, 0 removed, 529 resized, 360 moved; lanes equal to the base's | sign-off frozen figures, `make check-eco-lane` |
-| ECO clock network | no clock cell or net changed, no new register | | equal: 1,048 cells, 1,050 nets, 11,582 sinks; frozen check 0 changes | `make check-eco-clocks`, sign-off |
-| ECO equivalence | routed netlist equal to the RTL | | sign-off equiv (full proof against the synthesized netlist) and rtl pass; own check with the equivalence tool without answer (open) | sign-off, `make eq-eco` |
-| flat timing, both levels | no negative slack | setup +15.9 ps (func, SS), hold +5.4 ps (func, FF); shift +714.7 ps and +5.4 ps | not run | `make flat-timing` |
+| clock | 900 MHz at SS, 5% OCV, 33 ps setup and 8 ps hold uncertainty | lane setup +353.4 ps, hold +9.4 ps; tile setup +44.9 ps, hold +8.6 ps | sign-off not run on the new base | sign-off |
+| memory port budget | 45% of the period (base), 55% (ECO) | met in the base's sign-off (slack, sdc) | stage timing -51.7 ps at SS with its 50 ps port margin; sign-off not run; the command's audit binds the locked 45% (open, `tool:`) | sign-off, `make eco` log |
+| result pins | east edge (base), east third of the south edge (ECO) | east edge | south edge, x 361.744 to 403.504 um, packer's cells around x 385.4 um | `make eco` log |
+| ECO disturbance | at most 2% of the spine's instances of each kind (1,190 of 59,549), lane master unchanged | | 0 added, 0 removed, 278 resized, 291 moved (stage log); lanes equal to the base's | `make eco`, `make check-eco-lane` |
+| ECO clock network | no clock cell or net changed, no new register | | equal: 749 cells, 751 nets, 11,589 sinks | `make check-eco-clocks` |
+| ECO equivalence | routed netlist equal to the RTL | | three complete proofs: RTL to synthesized (19 s), to base routed (6 s), to revision routed (3 s); the bad case fails | `make eq-eco`, `make eq-eco-bad` |
+| flat timing, both levels | no negative slack | setup +35.7 ps (func, SS), hold +8.3 ps (func, FF); shift +748.7 ps and +8.3 ps | not run | `make flat-timing` |
 | resident throughput | 4.0 pairs per cycle | 4.000 | same RTL | bench `workload` |
 | spill rate, steady state | memory port bound, 3.6 a cycle | 4.000 records in turn, 3.997 at random, 4.000 pairs at the ingress | same RTL | bench `spill_sustained` |
 | spill1 window | no goal: it includes the staging fill | 2.904 records per cycle | same RTL | bench `spill1` |
-| replay rate | 3.6 records per cycle with 7 lanes replaying | 3.319 (open) | 3.319 (open) | bench `spill1` |
+| replay rate | 3.6 records per cycle with 7 lanes replaying | 3.642 (3.191 with 6 lanes and 3.167 with 8, open) | same RTL and bench | bench `spill1`, `make bench-lanes` |
 | latency | a pair completes within 9 cycles of entering its lane | 8 cycles | same RTL | `make check-latency` |
 | outline | lane at most 11,800 um2, tile at most 140,000 um2 | lane 76.608 x 152.064 um (11,649 um2), tile 405.504 x 338.112 um (137,106 um2) | unchanged | sign-off goals |
-| tile size | about 208,000 cells as placed | 251,910 (spine 48,049 + 7 x 29,123), 21% over (open) | | `make check-targets` |
-| spine size | about 16,000 cells | 40,660 synthesized, 64,578 in the spine's layout with buffers | | sign-off figures |
-| lane size | about 24,000 cells | 26,361 synthesized | | sign-off |
-| SLVT share | at most 25% of cells | lane 0.3%, tile 11.4% | | `make check-targets` |
-| static IR drop | lane 1.0%, tile 2.0%, 3% per rail | lane 0.33%, tile 0.98% (VDD) and 0.99% (VSS) | 0.99% | sign-off |
-| slew, capacitance, fanout | the kit's limits | pass at both levels (tile's worst slew 0.2896 ns of 0.32) | pass (same worst) | sign-off |
-| scan | every chain shifts | lane 8 chains of 739 to 744 flops; tile 7 clk chains of 7,505 to 7,506 and the hclk chain of 663, no mismatch; 75.06 us a pattern at 100 MHz | not run | `make scan-shift` |
+| tile size | about 208,000 cells as placed | 245,419 (spine 48,159 + 7 x 28,180), 18% over (open) | | `make check-targets` |
+| spine size | about 16,000 cells | 40,807 synthesized, 59,549 in the spine's layout with buffers | | sign-off figures, `make eco` log |
+| lane size | about 24,000 cells | 25,573 synthesized | | synthesis log |
+| SLVT share | at most 25% of cells | lane 0.3%, tile 9.9% | | `make check-targets` |
+| static IR drop | lane 1.0%, tile 2.0%, 3% per rail | lane 0.55%, tile 1.12% | not run | sign-off |
+| slew, capacitance, fanout | the kit's limits | pass at both levels | not run | sign-off |
+| scan | every chain shifts | lane 8 chains of 751 to 755 flops; tile 7 clk chains of 7,595 to 7,596 and the hclk chain of 663, no mismatch; 75.96 us a pattern at 100 MHz | not run | `make scan-shift` |
 | coverage | 90% of lines and branches | lane 99.7% / 98.9%, tile 99.8% / 99.5% | | sign-off |
-| mutants | 85% of all, 70% of control | lane 27 of 30, 16 of 20; tile 30 of 30, 20 of 20 | | sign-off |
-| DRC, LVS | no class of error beyond a stock block's | lane and tile clean | clean | sign-off |
+| mutants | 85% of all, 70% of control | lane 25 of 30 (83.3%, open), control 80%; tile 100% of all and of control | | sign-off |
+| DRC, LVS | no class of error beyond a stock block's | lane and tile clean | not run | sign-off |
 
 Closed: specification and interface (`doc/`), the review table with its
-tests (DR-1 to DR-29), the protocol models (`make model`), the RTL and the
-testbench, coverage and mutants, synthesis, scan, floorplan, placement,
-clock trees, routing, GDS and views of both levels in both revisions,
-equivalence by sign-off, DRC and LVS, flat timing, the lane's whole
-sign-off, the ECO revision's scripted stage with its frozen clock network,
-and every other target in the table that is met.
+tests (DR-1 to DR-46), the protocol models (`make model`), the RTL and the
+testbench, coverage and mutants of the tile, synthesis, scan, floorplan,
+placement, clock trees, routing, GDS and views of both levels, the base
+tile's sign-off checks but `levels`, the ECO revision's scripted stage with
+its frozen clock network and its own equivalence proof, and every other
+target in the table that is met.
 
-Open, each in `signoff/pending` with its best figure and cause:
-- the replay rate, 3.32 against 3.6, after four attempts; the last, a
-  holding stage of four beats a lane in the crossbar, read 3.70 in the bench
-  but missed setup by 183 ps at global route
-  (`runs/2026-12-23-replay-holding-stage.rst`); the ECO revision carries the
-  same miss;
-- the tile size, 251,910 placed cells against about 208,000 (spine 48,049
-  and seven lanes of 29,123);
-- the ECO revision's own equivalence check with the equivalence tool, which
-  gave no answer in three attempts; sign-off's equivalence checks pass on
-  the revision (`runs/2026-12-24-eco-revision.rst`);
+Open, each in `signoff/pending` with its best figure and cause, or below:
+- the lane's mutant score, 83.3% of all against 85%: survivor 17, a queue
+  partition bit stuck at 1, was killed by a monitor inside the lane, which
+  sign-off's design check refuses in a bench, and no test at the lane's
+  ports has been written yet (`runs/2026-12-25-replay-rate.rst`);
+- the replay rate with 6 and 8 lanes, 3.191 and 3.167 against 3.6; with 8
+  lanes the spill rates of release 1.0 stand below the bound too (2.414
+  in turn, 3.360 at random), so the bounds hold at the built 7 lanes only
+  (`runs/2026-12-25-replay-rate.rst`);
+- the tile size, 245,419 placed cells against about 208,000 (spine 48,159
+  and seven lanes of 28,180);
+- the ECO revision's sign-off on the new base, which was not run, and its
+  memory port, at -51.7 ps in the stage's timing with a 50 ps margin;
 - a fault of the command: the ECO revision's 55% memory-port entry does not
   bind in its constraint audit, which keeps the locked 45% entry; the 55%
   constraints are timed, and the revision's own timing report stands in;
-  version 1.6d of the command was tried again, with the same result.
+- release 1.1: no clean-checkout `make signoff` of this RTL has run, so
+  none of these figures comes from a release run.
 
 ## Layout
 
