@@ -32,7 +32,11 @@ run. The figures below come from builds in the working tree of the design
 files of commit `dec35f8` (RTL, flow and constraints are unchanged since),
 made between 05:51 and 08:20 UTC on 2026-12-25 with signoff 1.6d. The
 lane's second sign-off ran at `f4bfbd4`, and `runs/signoff.csv` holds the
-figures of the base's run and of that lane run.
+figures of the base's run and of that lane run. The parts of `make ci`
+ran on this tree, not from a clean clone: the function checks of both
+levels (the lane's open only on its listed mutant score), the lane's
+equivalence proof, the early checks of both levels and the floorplan check
+with its failing case.
 
 Verdicts:
 
