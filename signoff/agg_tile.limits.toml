@@ -62,6 +62,11 @@ against = "mean"
 figure = "bench_resident_pairs_per_cycle"
 min = 4.0
 
+# the replay bound with a memory that returns each read burst whole, in the order of the addresses
+[[goal]]
+figure = "bench_replay_in_order_records_per_cycle"
+min = 3.6
+
 [limits]
 ir_drop_pct = 2.0
 

@@ -689,14 +689,14 @@ module agg_tile_tb;
 
   // run 2: one level of replay, spill and replay rates
 
-  task automatic test_spill1();
+  // one spill1 query; in_order makes the memory return every read burst whole, in the order of the addresses
+  task automatic spill1_query(string what, bit in_order, output real spill_rate, output real replay_rate,
+                              output int replaying);
     logic [15:0] base = 16'h7100;
     int per_lane = 448;
     int threshold = 64;
     longint start_cycle, end_cycle;
     int unsigned start_records, end_records;
-    real spill_rate, replay_rate;
-    int replaying;
     int unsigned ends_before;
 
     ref_model::fresh_clear();
@@ -711,12 +711,13 @@ module agg_tile_tb;
     mem.b_latency_max = 24;
     mem.r_latency_min = 8;
     mem.r_latency_max = 24;
+    mem.r_in_order = in_order;
     configure(threshold, base, 28'h00a_b000, 3);
     model_current(0);
     ingress.clear_figures();
     send_built();
     ends_before = ingress.queries_ended;
-    start_query("spill1");
+    start_query(what);
 
     // every lane has overflowed well before beat 200
     wait (ingress.beats_accepted >= 200);
@@ -728,15 +729,26 @@ module agg_tile_tb;
     end_cycle = cycle;
     end_records = mem.records_written;
 
-    finish_query(0, "spill1", 1, 1);
+    finish_query(0, what, 1, 1);
     spill_rate = real'(end_records - start_records) / real'(end_cycle - start_cycle);
     replay_rate = real'(mem.records_read) / real'(mem.last_read_cycle - mem.first_read_cycle + 1);
     replaying = $countones(sv_overflow[0]);
+    if (sv_overflow[0] != '1) report_error($sformatf("bench: %s did not overflow every lane in the model", what));
+    mem.defaults();
+  endtask
+
+  task automatic test_spill1();
+    real spill_rate, replay_rate, in_order_spill_rate, in_order_rate;
+    int replaying;
+
+    spill1_query("spill1", 0, spill_rate, replay_rate, replaying);
     // the window includes the staging fill, so this figure measures buffering and carries no goal (DR-21)
     $display("FIGURE spill_window_records_per_cycle %0.3f", spill_rate);
     $display("FIGURE replay_records_per_cycle %0.3f", replay_rate);
     $display("spill1: %0d lanes replaying, bound %0d records per cycle", replaying, replaying < 4 ? replaying : 4);
-    if (sv_overflow[0] != '1) report_error("bench: spill1 did not overflow every lane in the model");
+    // the order in which read data of different lanes return is free, so the bound holds for whole bursts in order too
+    spill1_query("spill1, reads in order", 1, in_order_spill_rate, in_order_rate, replaying);
+    $display("FIGURE replay_in_order_records_per_cycle %0.3f", in_order_rate);
     // DR-2: both rates are held to their bounds (3.6 records per cycle) by
     // the sign-off goals on these figures, so the run's function checks
     // stay usable for coverage and mutants while a rate misses
@@ -744,7 +756,8 @@ module agg_tile_tb;
       $display("spill1: %0.3f records per cycle spilled, below the bound of 3.6", spill_rate);
     if (replay_rate < 0.9 * (replaying < 4 ? replaying : 4))
       $display("spill1: %0.3f records per cycle replayed, below 90%% of the bound", replay_rate);
-    mem.defaults();
+    if (in_order_rate < 0.9 * (replaying < 4 ? replaying : 4))
+      $display("spill1: %0.3f records per cycle replayed with reads in order, below 90%% of the bound", in_order_rate);
   endtask
 
   // run 13: sustained spill rate with every staging buffer full
@@ -762,14 +775,17 @@ module agg_tile_tb;
   // all later pairs. Within a partition each spilled pair has a set slot of
   // its own, even slots first and odd ones after, so the replay puts every
   // pair in its home slot and never overflows.
+  localparam int SUSTAINED_RECORDS = 2048;
+
   task automatic sustained_query(string what, string figure, string ingress_figure, logic [15:0] base, int records,
                                  bit random_partitions);
-    // Fixed arrays are used because Verilator 5.046 emptied a queue held in
-    // an unpacked array on its first pop_front in this task.
+    // Fixed arrays only: in Verilator 5.046 the queues of an unpacked array
+    // declared in a task share one queue, which gave every lane lane 0's
+    // partitions and slots.
     int slot_order [LANES][8][SET_SLOTS];
     int used [LANES][8];
-    int part [LANES][$];
-    int home [LANES][$];
+    int part [LANES][SUSTAINED_RECORDS];
+    int home [LANES][SUSTAINED_RECORDS];
     longint start_cycle, end_cycle;
     longint unsigned start_records, end_records, query_records;
     longint unsigned start_pairs, end_pairs;
@@ -793,6 +809,10 @@ module agg_tile_tb;
           end
       end
 
+    if (records > SUSTAINED_RECORDS) begin
+      report_error($sformatf("bench: %s has more than %0d records a lane", what, SUSTAINED_RECORDS));
+      return;
+    end
     for (int l = 0; l < LANES; l++)
       for (int k = 0; k < records; k++) begin
         int p = random_partitions ? ref_model::rand_below(8) : k % 8;
@@ -800,8 +820,8 @@ module agg_tile_tb;
           report_error($sformatf("bench: %s has more than %0d records in one partition", what, SET_SLOTS));
           return;
         end
-        part[l].push_back(p);
-        home[l].push_back(slot_order[l][p][used[l][p]]);
+        part[l][k] = p;
+        home[l][k] = slot_order[l][p][used[l][p]];
         used[l][p]++;
       end
 

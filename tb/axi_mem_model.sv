@@ -70,6 +70,7 @@ module axi_mem_model
   int          error_write_burst;
   int          error_read_burst;
   int          aw_hold_cycles;
+  bit          r_in_order;
   logic [15:0] group_base;
   longint unsigned rng;
 
@@ -113,6 +114,7 @@ module axi_mem_model
     error_write_burst = -1;
     error_read_burst = -1;
     aw_hold_cycles = 0;
+    r_in_order = 0;
   endfunction
 
   function automatic void begin_query(logic [27:0] base, int cap, logic [15:0] block);
@@ -358,8 +360,13 @@ module axi_mem_model
             if (r_pending[i].due <= cycle) choices.push_back(i);
           end
         end
+        // in order: each burst whole, in the order in which the addresses were accepted
+        if (r_in_order) begin
+          choices.delete();
+          if (r_pending.size() > 0 && r_pending[0].due <= cycle) choices.push_back(0);
+        end
         if (choices.size() > 0 && !roll(r_gap_percent)) begin
-          automatic int k = choices[pick(0, choices.size() - 1)];
+          automatic int k = r_in_order ? choices[0] : choices[pick(0, choices.size() - 1)];
           automatic read_burst_t burst = r_pending[k];
           automatic logic [39:0] addr = burst.addr + 40'(32 * burst.beat);
           r_current = k;
