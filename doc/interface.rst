@@ -225,8 +225,8 @@ not ports.
      - Always 3.
    * - ``m_axi_rvalid``, ``m_axi_rready``
      - in, out
-     - ``m_axi_rready`` is low during reset and while the crossbar keeps a
-       read beat for a lane without queue credit.
+     - ``m_axi_rready`` is low during reset and while stream beats hold
+       the ingress.
    * - ``m_axi_rid[7:0]``
      - in
      - Bits 6:4 name the lane that the beat goes to. Bits 3:0 are ignored,
@@ -249,7 +249,8 @@ so reads with one ID return in order as AXI4 requires.
 
 Spill record format, 64 bits: bit 56 is the record's valid bit, bits 63:57
 are zero, and bits 55:0 are the pair. A burst that is flushed before it is
-full is padded with records whose valid bit is 0. Only pairs whose group
+full is padded after its valid records with records whose valid bit is 0.
+Only pairs whose group
 lies in the GROUP_BASE block are spilled, so the upper 16 bits of a
 record's group (bits 55:40) equal GROUP_BASE. On replay the tile takes
 GROUP_BASE in their place and ignores those bits.
@@ -374,7 +375,8 @@ Registers
      - SPILL_RECORDS
      - R
      - 0
-     - Valid records written to memory in the current query.
+     - Valid records sent on the write data channel in the current query,
+       counted as each beat is accepted, whatever the write response.
    * - 0x28
      - RESULTS
      - R
@@ -392,7 +394,9 @@ are ignored. Unused bits read as 0.
 Read-only registers come from a snapshot of the core's state that is
 refreshed continuously by a four-phase handshake. A snapshot is never more
 than 40 ``hclk`` cycles old when it is read, and all its bits belong to one
-``clk`` cycle.
+``clk`` cycle. While ``rst_n`` holds the core in reset no snapshot arrives,
+and the read-only registers read 0 (STATUS too) from 32 ``hclk`` cycles after
+the last one.
 After ``hresetn`` the read-only registers read 0 until the first
 snapshot arrives, within 40 ``hclk`` cycles of the release. PAIRS_IN,
 OUT_OF_BLOCK, SPILL_RECORDS and RESULTS wrap modulo ``2**32``.
@@ -415,14 +419,16 @@ STATUS bits:
        write.
    * - 2
      - INCOMPLETE
-     - The last query's results carry the incomplete flag.
+     - Cleared when the core takes a START. Set when the drain starts, if
+       the query's results carry the incomplete flag.
    * - 3
      - START_DISCARDED
      - A START that was pending when the core left reset was dropped.
        Cleared by the next START write.
    * - 4
      - READY
-     - The core is out of reset and has finished clearing its tables.
+     - The core is out of reset and has finished the table clear that
+       follows ``rst_n``. It stays set while a tag wrap clears the tables.
 
 Query control
 -------------
@@ -436,7 +442,9 @@ takes the request when it is idle and READY, captures the holding
 registers, clears ERROR and the counters, and opens the ingress stream.
 
 A START written while a query runs is held until that query finishes. A
-START written while an earlier START is still pending is ignored. After a
+START written while an earlier START is still pending is ignored. A START
+stays pending until the fabric has seen the core's acknowledge, at most 3
+``hclk`` cycles after ``s_axis_tready`` rises for it. After a
 START write, STATUS reads BUSY = 1 and DONE = 0 until that query has
 finished, never the state of an earlier query.
 
@@ -571,7 +579,7 @@ where it enters the lane and every output is driven by a register.
        lane requested last) has been presented, in this cycle or before.
    * - ``credit_return``
      - out
-     - One entry of the lane's 32-entry input queue was freed.
+     - One entry of the lane's 48-entry input queue was freed.
    * - ``ctl_start``
      - in
      - One-cycle pulse: a query starts. It arrives before any pair of the

@@ -58,8 +58,8 @@ query. The copy that is kept always comes first, so the counts are not
 changed. The filter applies to stream beats only, never to replayed
 records, and it forgets the previous beat when a query starts. The previous
 beat's pairs are all the pairs that its TKEEP marked, whether or not they
-were dropped. A beat with TLAST and no pair still counts as the previous
-beat. The filter needs 22 compares of 56 bits (6 within the beat and 16
+were dropped. Every accepted stream beat becomes the previous beat, also
+one with no pair. The filter needs 22 compares of 56 bits (6 within the beat and 16
 against the previous beat).
 
 Hashing and lane selection
@@ -73,14 +73,17 @@ pair. The hash gives the set slot ``h[8:0]``, the level-1 partition
 whether it comes from the stream or from a replay.
 
 The crossbar broadcasts the kept pairs of a beat with one select mask per
-lane. A lane writes its pairs of a beat into its 32-entry input queue in
+lane. A lane writes its pairs of a beat into its 48-entry input queue in
 slot order, so every lane sees its pairs in stream order. The spine keeps a
-credit count per lane, initially 32, takes one credit for every pair it
-sends and gets it back on ``credit_return``. The count runs from 0 to 32
-and is updated every cycle by the pairs sent and the credit returned. An
-end marker and the pairs of an error beat take no credit. A beat is
-accepted only when every lane that it addresses has a credit for each of
-its pairs. Otherwise ``s_axis_tready`` falls and the beat waits.
+credit count per lane, initially 48, takes one credit for every stream pair
+it sends and gets it back on ``credit_return``. A read burst takes 16
+credits of its lane when it is issued. The credits of the records that its
+beats do not carry (padding, or a beat with an error response) come back as
+each beat leaves the read port. The count runs from 0 to 48 and is updated
+every cycle. An end marker takes no credit. A stream beat is accepted only
+when every lane that it addresses has a credit for each of its pairs.
+Otherwise ``s_axis_tready`` falls and the beat waits. A read beat always
+finds room, because its credits were taken with its burst.
 
 The duplicate filter and the out-of-block check read the whole 56-bit
 pair. Only the kept pairs' low 40 bits go on the broadcast bus, beside the
@@ -215,7 +218,8 @@ lane sends four beats in consecutive cycles. Records keep the order in
 which they were spilled, and each region's bursts are numbered from 0 in
 the order in which they are offered. At the end of the stream phase every
 partition that still holds records is sent in partition order, 16 records
-at a time, and a last burst of fewer records is padded with invalid ones.
+at a time, and a last burst of fewer records is padded after its valid
+records with invalid ones.
 SPILL_RECORDS counts valid records written, at both levels.
 
 A spill that finds the staging buffer full stalls the lane. The lane's
@@ -242,12 +246,13 @@ other than OKAY sets ERROR.WRITE_ERROR or ERROR.READ_ERROR and the
 incomplete flag of the lane that owns the data (by ``bid`` or ``rid``). A
 read beat with an error response is dropped, and the replay goes on with
 the next beat. A write response other than OKAY leaves the memory's
-content unknown, so the spine marks the burst's region as lost. Its replay
+content unknown, so the spine marks that use of the burst's region as lost. Its replay
 reads nothing: the spine answers the replay request with ``pair_end``
 once the region's other writes have been answered, and the region's pairs
 are missing from the counts. Stale records from an earlier query or from
 an earlier use of a level-2 region are therefore never counted, and a
-count is never above the exact one. Nothing is lost without a flag.
+count is never above the exact one. Nothing is lost without a flag. A
+level-2 region is used afresh by the next level-1 partition.
 
 Every distinct pair is counted once. A pair is either resident or
 spilled, never both. Once a lane overflows it inserts nothing more, so a
@@ -257,55 +262,50 @@ spilled pair goes to the same partition.
 The replay scheduler in the spine grants whole bursts onto the write
 channel at one beat per cycle, issues the replay reads of each lane (one
 burst sequence per lane at a time) and routes read beats to their lane by
-``rid``.
+``rid``. Lanes take the write channel in round-robin order, whatever
+their column. A burst's beats reach the end of the spill chain one cycle
+later for each column east of the first, so the lane whose turn it is
+waits until its beats follow the previous burst's without overlap, and no
+other lane is granted meanwhile. A read burst is issued only when its lane
+has 16 credits free, and lanes with credits take the read address channel
+in round-robin order. Read data of one lane therefore never wait for
+another lane's queue, in whatever order the memory returns them.
 
 A read beat with an error response loses its pairs at the ingress. With
-its region's end marker it becomes an end-only beat, which needs no
-credit. Without one it addresses no lane and leaves the crossbar without
-using the bus. A read beat for a lane that lacks credit waits in the
-crossbar, and the read data of every lane wait behind it. A lane raises
-its next replay request only after the previous phase is complete, with
-its end marker taken and its queue and pipeline empty.
+its region's end marker it becomes an end-only beat. Without one it
+addresses no lane and leaves the crossbar without using the bus. A lane
+raises its next replay request only after the previous phase is complete,
+with its end marker taken and its queue and pipeline empty.
 
-The queue depth follows from the idle read cycles. In the ``spill1``
-replay window of about 803 cycles with 24 entries, the read channel stood
-idle for 131 cycles, 109 of them with read data waiting behind a beat for
-a lane without credit, and never more than two lanes held such a beat.
-While the memory returns one lane's bursts back to back, that lane takes
-its credits and then one beat every four cycles, so each four entries
-more free the channel for about three cycles of such a run. The
-``spill1`` run gave these replay rates (records per cycle, bound 3.6)
-with 7 lanes:
+The queue depth follows from the replay rate. A lane's credits are held
+from a burst's issue, across the memory's latency, until its records leave
+the queue, and a level-1 region of ``spill1`` holds three bursts. The
+``spill1`` run gave these replay rates with 7 lanes (records per cycle,
+bound 3.6), with the read beats of waiting bursts returned in random order
+and with each burst returned whole in the order of the addresses:
 
 .. list-table::
    :header-rows: 1
 
    * - Queue entries
-     - Replay rate
-   * - 24
-     - 3.319
+     - Random order
+     - In order
    * - 32
-     - 3.642
+     - 3.122
+     - 2.977
    * - 40
-     - 3.718
+     - 3.239
+     - 3.030
+   * - 48
+     - 3.708
+     - 3.632
 
-Thirty-two is the depth taken. It reaches the bound with seven lanes,
-inside the lane where the queue already is. The queue keeps the low 40
-bits of each pair and one copy of GROUP_BASE, the high 16 bits, which is
-the same for every pair of a query. Its 32 entries of 55 bits therefore
-take about the registers of the 24 entries of 71 bits before (1,776
-against 1,704).
-A holding stage of two to four beats a lane beside the lanes in the spine
-reached 3.62 to 3.76 in the bench, but its registers did not fit the
-spine, and its wires crowded the spine at global route
-(run record *Replay rate at the memory-port bound*).
-
-With 32 entries the ``spill1`` replay rate is 3.191 with six lanes and
-3.167 with eight. No depth that was run reaches the bound with six or eight
-lanes, because a read beat for a lane without credit holds the read data of
-every lane, so the replay rate stays open at those counts. Reserving a
-lane's credits when its read burst is issued would remove that wait, and
-was not built.
+Forty-eight is the depth taken, the first that holds a whole region's
+reads. The queue keeps the low 40 bits of each pair and one copy of
+GROUP_BASE, the high 16 bits, which is the same for every pair of a query.
+With 48 entries the ``spill1`` replay rate is 3.339 in random order and
+3.241 in order with six lanes, below the bound, and 3.889 and 3.903 with
+eight (run record *Read credits reserved at issue*).
 
 Results
 -------
@@ -424,9 +424,9 @@ follows.
      - The drain pauses. Nothing is lost or repeated.
    * - Ingress beat while lanes lack credits
      - ``s_axis_tready`` is low and the beat waits.
-   * - Read beat for a lane without queue credit
-     - ``m_axi_rready`` is low and the read data of every lane wait until
-       that lane has the credits.
+   * - Read burst for a lane with fewer than 16 free credits
+     - The burst is not issued until the lane has them, and other lanes'
+       bursts go ahead.
 
 Resets
 ------
@@ -441,7 +441,10 @@ transfer in flight is abandoned on both sides.
    Every core register, the lanes and the core's halves of the
    clock-domain handshakes are reset. A running query is abandoned. No
    further result is sent, DONE stays clear and nothing further is
-   written to memory. The snapshot that follows shows BUSY, DONE,
+   written to memory. The core's half of the snapshot handshake stays in
+   reset while ``rst_n`` is low, so no snapshot arrives, and 32 ``hclk``
+   cycles after the last one the read-only registers read 0, the core's
+   reset state. The snapshot that follows release shows BUSY, DONE,
    INCOMPLETE, ERROR and the counters as 0. While ``rst_n`` is low and
    until the core has cleared its tables after release,
    ``s_axis_tready``, ``m_axis_tvalid`` and every AXI valid and ready
@@ -521,8 +524,8 @@ Resident throughput
    6). A beat brings up to four pairs to one lane, so a queue grows in
    bursts. For these arrivals the probability that a queue holds more
    than ``n`` entries falls by a factor of about 4.9 per entry with 8
-   lanes and 2.7 with 6. Of the 32 entries, about 5 are taken up by the
-   credit round trip, and the remaining 27 fill less than once in
+   lanes and 2.7 with 6. Of the 48 entries, about 5 are taken up by the
+   credit round trip, and the remaining 43 fill far less than once in
    ``10**8`` cycles with 6 lanes. The ``workload`` run prints
    ``FIGURE resident_pairs_per_cycle X`` and must reach 4.0.
 
@@ -652,7 +655,10 @@ Status snapshot
    domain, so an exchange takes about 8 ``clk`` and 8 ``hclk`` cycles
    (25 ns, about 12 ``hclk``). A snapshot is therefore at most about 17
    ``hclk`` old when it is read, within the 40 ``hclk`` that
-   :doc:`interface` allows.
+   :doc:`interface` allows. The fabric counts the ``hclk`` cycles since
+   it loaded its copy. After 32 without a new snapshot, as while ``rst_n``
+   holds the core in reset, the copy reads as all zero, with STATUS 0,
+   until the next snapshot arrives.
 
 On a START write the fabric shows BUSY = 1, DONE = 0 and
 START_DISCARDED = 0 in place of the snapshot's bits until a snapshot that
