@@ -143,3 +143,14 @@ bench-lanes:
 	        || { echo "failed: $$test (LANES=$(BENCH_LANES))"; status=1; }; \
 	    echo "$$test, $(BENCH_LANES) lanes:"; grep -E "^FIGURE|lanes replaying|error" $(BENCH_DIR)/run_$$test.log | head -20; \
 	done; exit $$status
+
+# the tile's own check bench: replay with reads in order, spill with random partitions, STATUS during rst_n and
+# PAIRS_IN during an ingress stall; at the product's 7 lanes, and at 6 and 8
+.PHONY: tile-checks tile-checks-lanes
+tile-checks:
+	tests/tile/run_tile_checks.sh --lanes 7 --out $(BUILD)/tile_checks
+
+tile-checks-lanes:
+	@status=0; for lanes in 6 8; do \
+	    tests/tile/run_tile_checks.sh --lanes $$lanes --out $(BUILD)/tile_checks || status=1; \
+	done; exit $$status

@@ -216,7 +216,12 @@ module agg_tile #(
     );
 
     // ingress, filter, hashers and crossbar
-    wire         advance;
+    wire [LANES-1:0] burst_room;
+    wire [LANES-1:0] burst_reserve;
+    wire             release_valid;
+    wire [2:0]       release_lane;
+    wire [2:0]       release_count;
+    wire             advance;
     wire         replay_valid;
     wire         replay_ready;
     wire [255:0] replay_data;
@@ -315,6 +320,11 @@ module agg_tile #(
         .capacity      (capacity),
         .group_base    (group_base),
         .credit_return (lane_credit_return),
+        .burst_reserve (burst_reserve),
+        .release_valid (release_valid),
+        .release_lane  (release_lane),
+        .release_count (release_count),
+        .burst_room    (burst_room),
         .bus           (crossbar_bus)
     );
 
@@ -374,6 +384,11 @@ module agg_tile #(
         .lane_replay_region (lane_replay_region),
         .lane_replay_bursts (lane_replay_bursts),
         .replay_ack         (replay_ack),
+        .burst_room         (burst_room),
+        .burst_reserve      (burst_reserve),
+        .release_valid      (release_valid),
+        .release_lane       (release_lane),
+        .release_count      (release_count),
         .query_id           (tracker_query),
         .query_pending      (tracker_pending),
         .query_lost         (tracker_lost),

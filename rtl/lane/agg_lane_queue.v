@@ -15,7 +15,7 @@ module agg_lane_queue (
   output wire         empty
 );
 
-  localparam DEPTH = 32;
+  localparam DEPTH = 48;
   localparam WIDTH = 55;
 
   reg [WIDTH-1:0] entry [0:DEPTH-1];

@@ -21,6 +21,11 @@ module agg_crossbar #(
     input  wire [3:0]           capacity,
     input  wire [15:0]          group_base,
     input  wire [LANES-1:0]     credit_return,
+    input  wire [LANES-1:0]     burst_reserve,
+    input  wire                 release_valid,
+    input  wire [2:0]           release_lane,
+    input  wire [2:0]           release_count,
+    output reg  [LANES-1:0]     burst_room,
 
     output wire [BUS_WIDTH-1:0] bus
 );
@@ -63,6 +68,7 @@ module agg_crossbar #(
 
     // decision stage
     reg                 held_valid;
+    reg                 held_replay;
     reg [159:0]         held_pair;
     reg [35:0]          held_slot;
     reg [23:0]          held_part;
@@ -74,7 +80,8 @@ module agg_crossbar #(
     reg [6*LANES-1:0]   credit;
     reg [LANES-1:0]     returned;
 
-    // need and credit are both thermometer codes of 1 to 4
+    // need and credit are both thermometer codes of 1 to 4; a replay beat
+    // had its credits reserved when its burst was read
     wire [LANES-1:0] lane_ok;
 
     generate
@@ -83,7 +90,8 @@ module agg_crossbar #(
         end
     endgenerate
 
-    wire send = held_valid & (&lane_ok);
+    wire send        = held_valid & (held_replay | (&lane_ok));
+    wire send_stream = send & ~held_replay;
 
     assign advance = ~held_valid | send;
 
@@ -96,6 +104,7 @@ module agg_crossbar #(
 
     always @(posedge clk) begin
         if (advance) begin
+            held_replay <= in_replay;
             held_pair <= in_pair;
             held_slot <= in_slot;
             held_part <= in_part;
@@ -105,32 +114,49 @@ module agg_crossbar #(
         end
     end
 
-    // credit counters
+    // credit counters; a read burst reserves 16 credits when it is issued,
+    // and the read scheduler gives back those of records that a beat lacks
+    reg [LANES-1:0] reserved;
+    reg [LANES-1:0] released;
+    reg [2:0]       released_count;
+
     always @(posedge clk) begin
-        if (!rst_n)
+        if (!rst_n) begin
             returned <= {LANES{1'b0}};
-        else
+            reserved <= {LANES{1'b0}};
+            released <= {LANES{1'b0}};
+        end else begin
             returned <= credit_return;
+            reserved <= burst_reserve;
+            released <= {{(LANES-1){1'b0}}, release_valid} << release_lane;
+        end
+    end
+
+    always @(posedge clk) begin
+        released_count <= release_count;
     end
 
     generate
         for (l = 0; l < LANES; l = l + 1) begin : g_credit
-            wire [3:0] need     = held_need[4*l +: 4];
-            wire [2:0] taken    = {2'd0, need[0]} + {2'd0, need[1]} + {2'd0, need[2]} + {2'd0, need[3]};
-            wire [5:0] kept     = credit[6*l +: 6] + {5'd0, returned[l]};
-            wire [5:0] spent    = kept - {3'd0, taken};
-            wire [5:0] next     = send ? spent : kept;
+            wire [3:0] need  = held_need[4*l +: 4];
+            wire [2:0] taken = {2'd0, need[0]} + {2'd0, need[1]} + {2'd0, need[2]} + {2'd0, need[3]};
+            wire [5:0] back  = {5'd0, returned[l]} + (released[l] ? {3'd0, released_count} : 6'd0);
+            wire [5:0] kept  = credit[6*l +: 6] + back - (reserved[l] ? 6'd16 : 6'd0);
+            wire [5:0] spent = kept - {3'd0, taken};
+            wire [5:0] next  = send_stream ? spent : kept;
 
             always @(posedge clk) begin
                 if (!rst_n) begin
-                    credit[6*l +: 6]          <= 6'd32;
+                    credit[6*l +: 6]          <= 6'd48;
                     credit_at_least[4*l +: 4] <= 4'b1111;
+                    burst_room[l]             <= 1'b1;
                 end else begin
                     credit[6*l +: 6]          <= next;
                     credit_at_least[4*l]      <= next >= 6'd1;
                     credit_at_least[4*l+1]    <= next >= 6'd2;
                     credit_at_least[4*l+2]    <= next >= 6'd3;
                     credit_at_least[4*l+3]    <= next >= 6'd4;
+                    burst_room[l]             <= next >= 6'd16;
                 end
             end
         end

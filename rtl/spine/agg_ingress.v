@@ -122,12 +122,21 @@ module agg_ingress #(
         end
     end
 
-    // stream counters, one cycle behind the beat
+    // stream counters, one cycle behind the port handshake, so that beats
+    // held in the skid buffer during a stall are already counted
     reg       count_valid;
     reg [2:0] present_count;
     reg [2:0] outside_count;
 
-    wire [3:0] outside = present & ~in_block;
+    wire [3:0] port_present;
+    wire [3:0] port_outside;
+
+    generate
+        for (i = 0; i < 4; i = i + 1) begin : g_port
+            assign port_present[i] = &s_axis_tkeep[8*i +: 8];
+            assign port_outside[i] = port_present[i] & (s_axis_tdata[64*i+40 +: 16] != group_base);
+        end
+    endgenerate
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -135,9 +144,9 @@ module agg_ingress #(
             present_count <= 3'd0;
             outside_count <= 3'd0;
         end else begin
-            count_valid   <= stream_take;
-            present_count <= {2'b0, present[0]} + {2'b0, present[1]} + {2'b0, present[2]} + {2'b0, present[3]};
-            outside_count <= {2'b0, outside[0]} + {2'b0, outside[1]} + {2'b0, outside[2]} + {2'b0, outside[3]};
+            count_valid   <= port_take;
+            present_count <= {2'b0, port_present[0]} + {2'b0, port_present[1]} + {2'b0, port_present[2]} + {2'b0, port_present[3]};
+            outside_count <= {2'b0, port_outside[0]} + {2'b0, port_outside[1]} + {2'b0, port_outside[2]} + {2'b0, port_outside[3]};
         end
     end
 

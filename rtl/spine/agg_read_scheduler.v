@@ -13,6 +13,12 @@ module agg_read_scheduler #(
     input  wire [16*LANES-1:0]  lane_replay_bursts,
     output reg  [LANES-1:0]     replay_ack,
 
+    input  wire [LANES-1:0]     burst_room,
+    output reg  [LANES-1:0]     burst_reserve,
+    output reg                  release_valid,
+    output reg  [2:0]           release_lane,
+    output reg  [2:0]           release_count,
+
     output wire [6:0]           query_id,
     input  wire                 query_pending,
     input  wire                 query_lost,
@@ -126,10 +132,16 @@ module agg_read_scheduler #(
         end
     endgenerate
 
+    // a burst is issued only with its 16 queue credits free; the crossbar
+    // sees a reservation two cycles after the pick, so a lane just picked
+    // waits for its updated count
+    reg [LANES-1:0] reserve_seen;
+    wire [LANES-1:0] room = burst_room & ~burst_reserve & ~reserve_seen;
+
     agg_round_robin #(.N(LANES)) u_arbiter (
         .clk     (clk),
         .rst_n   (rst_n),
-        .request (reading & {LANES{ar_credit != 3'd0}}),
+        .request (reading & room & {LANES{ar_credit != 3'd0}}),
         .accept  (1'b1),
         .grant   (pick)
     );
@@ -278,6 +290,32 @@ module agg_read_scheduler #(
         .out_ready (m_axi_arready),
         .out_data  ({m_axi_arid, m_axi_araddr})
     );
+
+    // credits reserved for records that a read beat does not carry
+    wire [3:0] record_kept;
+
+    generate
+        for (l = 0; l < 4; l = l + 1) begin : g_kept
+            assign record_kept[l] = read_beat[64*l+56] & ~read_fault;
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            burst_reserve <= {LANES{1'b0}};
+            reserve_seen  <= {LANES{1'b0}};
+            release_valid <= 1'b0;
+        end else begin
+            burst_reserve <= pick;
+            reserve_seen  <= burst_reserve;
+            release_valid <= read_taken & (record_kept != 4'b1111);
+        end
+    end
+
+    always @(posedge clk) begin
+        release_lane  <= read_lane;
+        release_count <= 3'd4 - ({2'd0, record_kept[0]} + {2'd0, record_kept[1]} + {2'd0, record_kept[2]} + {2'd0, record_kept[3]});
+    end
 
     // error responses flag the lane that owns the data
     wire read_failed = read_taken & read_fault;

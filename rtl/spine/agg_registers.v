@@ -167,7 +167,29 @@ module agg_registers (
         end
     end
 
-    wire [145:0] status_copy_next = snapshot_capture ? snapshot_value : status_copy;
+    // while the core is in reset no snapshot arrives, so a copy that has
+    // aged past the 40-cycle bound reads as the core's reset state
+    localparam [5:0] STALE_AGE = 6'd32;
+
+    reg [5:0] copy_age;
+    reg       stale;
+
+    wire stale_next = ~snapshot_capture & (stale | (copy_age == STALE_AGE - 6'd1));
+
+    always @(posedge hclk) begin
+        if (!hresetn) begin
+            copy_age <= 6'd0;
+            stale    <= 1'b0;
+        end else begin
+            if (snapshot_capture)
+                copy_age <= 6'd0;
+            else if (!stale_next)
+                copy_age <= copy_age + 6'd1;
+            stale <= stale_next;
+        end
+    end
+
+    wire [145:0] status_copy_next = snapshot_capture ? snapshot_value : (stale_next ? 146'd0 : status_copy);
 
     always @(posedge hclk) begin
         if (!hresetn)
@@ -199,7 +221,8 @@ module agg_registers (
     end
 
     // read data, from the values after this cycle's write
-    wire [4:0] status_next = override_next ? {status_copy_next[4], 4'b0001} : status_copy_next[4:0];
+    wire [4:0] status_next = stale_next    ? 5'd0 :
+                             override_next ? {status_copy_next[4], 4'b0001} : status_copy_next[4:0];
 
     reg [31:0] read_value;
 

@@ -94,18 +94,20 @@ module agg_write_scheduler #(
 
     wire room = enable & (w_credit >= 4'd4) & (aw_credit != 3'd0) & ~tracker_full;
 
-    wire [LANES-1:0] eligible = request & ~busy & seen_low & spaced & {LANES{room}};
-    wire [LANES-1:0] pick;
+    // the turn goes to the next ready lane whatever its column, and that
+    // lane waits for its spacing, so the west columns are never passed over
+    wire [LANES-1:0] ready = request & ~busy & seen_low & {LANES{room}};
+    wire [LANES-1:0] turn;
+    wire [LANES-1:0] pick = turn & spaced;
+    wire             grant_any = |pick;
 
     agg_round_robin #(.N(LANES)) u_arbiter (
         .clk     (clk),
         .rst_n   (rst_n),
-        .request (eligible),
-        .accept  (1'b1),
-        .grant   (pick)
+        .request (ready),
+        .accept  (grant_any),
+        .grant   (turn)
     );
-
-    wire grant_any = |pick;
 
     reg [2:0] pick_lane;
     integer k;
