@@ -5,6 +5,7 @@ module scan_shift_tb;
   localparam int CHAINS = 8;
   localparam real PERIOD_NS = 10.0;
   localparam int MARGIN_CYCLES = 256;
+  localparam int MAX_CYCLES = 16384;
 
   logic clk;
   logic rst_n;
@@ -40,7 +41,9 @@ module scan_shift_tb;
 `endif
 
   int length [CHAINS];
-  bit stream [CHAINS][$];
+  // fixed arrays, since the simulator gives an unpacked array of queues one
+  // shared queue
+  bit stream [CHAINS][MAX_CYCLES];
   longint unsigned lfsr [CHAINS];
   int mismatches [CHAINS];
   int first_mismatch [CHAINS];
@@ -72,6 +75,10 @@ module scan_shift_tb;
       compared[c] = 0;
     end
     cycles = longest + MARGIN_CYCLES;
+    if (cycles > MAX_CYCLES) begin
+      $display("SCAN FAIL: a chain of %0d flops is longer than the bench holds", longest);
+      $finish;
+    end
 
     clk = 1'b0;
     rst_n = 1'b1;
@@ -87,7 +94,7 @@ module scan_shift_tb;
     for (int t = 0; t < cycles; t++) begin
       for (int c = 0; c < CHAINS; c++) begin
         automatic bit value = next_bit(c);
-        stream[c].push_back(value);
+        stream[c][t] = value;
         scan_in[c] = value;
       end
       #(PERIOD_NS / 2);
