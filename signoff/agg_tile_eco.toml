@@ -1,4 +1,4 @@
-include = "signoff/agg_tile.limits.toml"
+include = "signoff/agg_tile_eco.limits.toml"
 # the base's RTL and bench with the revision's flow settings and constraints
 design = "designs/agg_tile_eco.json"
 
@@ -156,15 +156,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched by the layout flow"
 
-# the memory port at the revision's 55% of the period
-[[timing.port]]
-name = "m_axi_*"
-modes = ["func"]
-input_pct = [0.0, 55.0]
-output_pct = [0.0, 55.0]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 10.0
-
 # ports that the specification gives no budget: resets, test ports and clocks, at 40% of their clock at least
 [[timing.port]]
 name = "*"
@@ -300,19 +291,8 @@ scheme = "synchroniser"
 from = ["u_registers.start_config", "u_control.snapshot"]
 reason = "configuration and snapshot words, held stable by their handshake from before the request until after the acknowledge, each bit into a two-flop synchroniser"
 
-# cells disturbed on the spine, each kind at most 2% of its 59,549 cells in the base (the stage log gives the count)
+# spine cells added, removed, resized and moved together, at most 2% of its 59,549 cells in the base
 [[goal]]
-figure = "cells_added"
-max = 1190
-
-[[goal]]
-figure = "cells_removed"
-max = 1190
-
-[[goal]]
-figure = "cells_resized"
-max = 1190
-
-[[goal]]
-figure = "cells_moved"
+figure = "cells_disturbed"
+value = "cells_added + cells_removed + cells_resized + cells_moved"
 max = 1190

@@ -62,7 +62,7 @@ remove_fillers
 set before [spine_cells]
 set spine_count [dict size $before]
 set disturbed_limit [expr {int(floor($disturbed_share * $spine_count))}]
-puts "spine: $spine_count cells in the base, at most $disturbed_limit added, removed, resized or moved"
+puts "spine: $spine_count cells in the base, at most $disturbed_limit added, removed, resized and moved together"
 set registers_before [count_registers $before]
 
 # clock network, kept as built
@@ -268,15 +268,20 @@ dict for {name place} $before {
 set channel [open $reports/6_final_disturbed.rpt w]
 set errors 0
 dict for {kind count} $counts {
-    set line [format "cells_%s %d of %d (%.2f%%), limit %d" $kind $count $spine_count \
-        [expr {100.0 * $count / $spine_count}] $disturbed_limit]
+    set line [format "cells_%s %d of %d (%.2f%%)" $kind $count $spine_count [expr {100.0 * $count / $spine_count}]]
     puts $line
     puts $channel $line
-    if {$count > $disturbed_limit} {
-        incr errors
-    }
 }
+set disturbed [tcl::mathop::+ {*}[dict values $counts]]
+set line [format "cells_disturbed %d of %d (%.2f%%), limit %d" $disturbed $spine_count \
+    [expr {100.0 * $disturbed / $spine_count}] $disturbed_limit]
+puts $line
+puts $channel $line
 close $channel
+if {$disturbed > $disturbed_limit} {
+    puts "error: $disturbed spine cells disturbed, over the limit of $disturbed_limit"
+    incr errors
+}
 
 set clocks_after [clock_network $clock_ports]
 write_clock_network $clocks_after $reports/6_final_clocks.txt

@@ -10,6 +10,6 @@ set result_pin_min_x_um 350.0
 set result_pin_corner_um 2.0
 set packer_pattern u_packer*
 
-# disturbance allowed on the spine, each kind counted alone
+# disturbance allowed on the spine: added, removed, resized and moved cells together
 set disturbed_share 0.02
 set eco_rounds 2

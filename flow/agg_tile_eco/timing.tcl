@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] .. lib common.tcl]
 
 # one mode, read as sign-off reads it: no layout margins, scan held by the mode's own case analysis
+set ::clock_tree_built 1
 read_technology
 read_db $results/6_final.odb
 read_sdc $::env(TIMING_SDC)
