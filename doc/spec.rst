@@ -74,7 +74,9 @@ whether it comes from the stream or from a replay.
 
 The crossbar broadcasts the kept pairs of a beat with one select mask per
 lane. A lane writes its pairs of a beat into its 48-entry input queue in
-slot order, so every lane sees its pairs in stream order. The spine keeps a
+slot order, so every lane sees its pairs in stream order. The queue has
+four banks of 12 entries by position, so the up to four pairs of a beat
+each go to a bank of their own. The spine keeps a
 credit count per lane, initially 48, takes one credit for every stream pair
 it sends and gets it back on ``credit_return``. A read burst takes 16
 credits of its lane when it is issued. The credits of the records that its

@@ -3,7 +3,7 @@
 set lane_width_um 76.608
 set lane_height_um 152.064
 set target_utilisation 0.53
-set utilisation_range {0.50 0.60}
+set utilisation_range {0.50 0.56}
 set outline_grid_um 0.576
 set macro_master fakeregfile_128x64
 set macro_halo_um 4.0

@@ -15,62 +15,44 @@ module agg_lane_queue (
   output wire         empty
 );
 
-  localparam DEPTH = 48;
+  // four banks by position modulo 4, so the up to four pairs of a beat,
+  // which take consecutive positions, each go to a bank of their own
+  localparam BANKS = 4;
+  localparam ROWS  = 12;
   localparam WIDTH = 55;
 
-  reg [WIDTH-1:0] entry [0:DEPTH-1];
-  reg [DEPTH-1:0] head_onehot;
-  reg [DEPTH-1:0] tail_onehot;
+  reg [WIDTH-1:0] entry [0:BANKS*ROWS-1];
+  reg [BANKS-1:0] tail_bank;
+  reg [BANKS-1:0] head_bank;
+  reg [ROWS-1:0]  tail_row [0:BANKS-1];
+  reg [ROWS-1:0]  head_row [0:BANKS-1];
   reg [5:0]       count;
 
-  integer e;
+  integer b;
   integer i;
+  integer r;
 
   // slot offsets from the tail
-  wire [1:0] offset_1;
-  wire [1:0] offset_2;
-  wire [1:0] offset_3;
+  wire [1:0] offset [0:3];
   wire [2:0] write_count;
 
-  assign offset_1 = {1'b0, write_mask[0]};
-  assign offset_2 = {1'b0, write_mask[0]} + {1'b0, write_mask[1]};
-  assign offset_3 = offset_2 + {1'b0, write_mask[2]};
-  assign write_count = {1'b0, offset_3} + {2'b00, write_mask[3]};
+  assign offset[0] = 2'd0;
+  assign offset[1] = {1'b0, write_mask[0]};
+  assign offset[2] = offset[1] + {1'b0, write_mask[1]};
+  assign offset[3] = offset[2] + {1'b0, write_mask[2]};
+  assign write_count = {1'b0, offset[3]} + {2'b00, write_mask[3]};
 
-  // tail positions by offset
-  wire [DEPTH-1:0] tail_plus_1;
-  wire [DEPTH-1:0] tail_plus_2;
-  wire [DEPTH-1:0] tail_plus_3;
-  wire [DEPTH-1:0] tail_plus_4;
-
-  assign tail_plus_1 = {tail_onehot[DEPTH-2:0], tail_onehot[DEPTH-1]};
-  assign tail_plus_2 = {tail_onehot[DEPTH-3:0], tail_onehot[DEPTH-1:DEPTH-2]};
-  assign tail_plus_3 = {tail_onehot[DEPTH-4:0], tail_onehot[DEPTH-1:DEPTH-3]};
-  assign tail_plus_4 = {tail_onehot[DEPTH-5:0], tail_onehot[DEPTH-1:DEPTH-4]};
-
-  reg [DEPTH-1:0] slot_target [0:3];
-
-  always @(*) begin
-    slot_target[0] = tail_onehot;
-    case (offset_1)
-      2'd0:    slot_target[1] = tail_onehot;
-      default: slot_target[1] = tail_plus_1;
+  function automatic [BANKS-1:0] rotate(input [BANKS-1:0] value, input [1:0] steps);
+    case (steps)
+      2'd0:    rotate = value;
+      2'd1:    rotate = {value[BANKS-2:0], value[BANKS-1]};
+      2'd2:    rotate = {value[BANKS-3:0], value[BANKS-1:BANKS-2]};
+      default: rotate = {value[0], value[BANKS-1:1]};
     endcase
-    case (offset_2)
-      2'd0:    slot_target[2] = tail_onehot;
-      2'd1:    slot_target[2] = tail_plus_1;
-      default: slot_target[2] = tail_plus_2;
-    endcase
-    case (offset_3)
-      2'd0:    slot_target[3] = tail_onehot;
-      2'd1:    slot_target[3] = tail_plus_1;
-      2'd2:    slot_target[3] = tail_plus_2;
-      default: slot_target[3] = tail_plus_3;
-    endcase
-  end
+  endfunction
 
-  // entry writes; the group base, the high 16 bits of a pair, is one value for every pair in the queue, so an entry
-  // keeps the low 40 bits and the queue keeps the base of the last pair written
+  // the group base, the high 16 bits of a pair, is one value for every pair in the queue, so an entry keeps the
+  // low 40 bits and the queue keeps the base of the last pair written
   reg [WIDTH-1:0] slot_entry [0:3];
   reg [15:0]      group_base;
 
@@ -92,57 +74,77 @@ module agg_lane_queue (
     end
   end
 
+  // bank writes
+  reg [BANKS-1:0] bank_write;
+  reg [WIDTH-1:0] bank_data [0:BANKS-1];
+  reg [BANKS-1:0] slot_bank [0:3];
+
+  always @(*) begin
+    for (i = 0; i < 4; i = i + 1) begin
+      slot_bank[i] = rotate(tail_bank, offset[i]);
+    end
+    for (b = 0; b < BANKS; b = b + 1) begin
+      bank_write[b] = 1'b0;
+      bank_data[b] = {WIDTH{1'b0}};
+      for (i = 0; i < 4; i = i + 1) begin
+        if (write_mask[i] && slot_bank[i][b]) begin
+          bank_write[b] = 1'b1;
+          bank_data[b] = bank_data[b] | slot_entry[i];
+        end
+      end
+    end
+  end
+
   always @(posedge clk) begin
-    for (e = 0; e < DEPTH; e = e + 1) begin
-      if (write_mask[0] && slot_target[0][e]) begin
-        entry[e] <= slot_entry[0];
-      end else if (write_mask[1] && slot_target[1][e]) begin
-        entry[e] <= slot_entry[1];
-      end else if (write_mask[2] && slot_target[2][e]) begin
-        entry[e] <= slot_entry[2];
-      end else if (write_mask[3] && slot_target[3][e]) begin
-        entry[e] <= slot_entry[3];
+    for (b = 0; b < BANKS; b = b + 1) begin
+      for (r = 0; r < ROWS; r = r + 1) begin
+        if (bank_write[b] && tail_row[b][r]) begin
+          entry[BANKS*r+b] <= bank_data[b];
+        end
       end
     end
   end
 
   // pointers
-  reg [DEPTH-1:0] tail_next;
-
-  always @(*) begin
-    case (write_count)
-      3'd0:    tail_next = tail_onehot;
-      3'd1:    tail_next = tail_plus_1;
-      3'd2:    tail_next = tail_plus_2;
-      3'd3:    tail_next = tail_plus_3;
-      default: tail_next = tail_plus_4;
-    endcase
-  end
-
   always @(posedge clk) begin
     if (reset) begin
-      head_onehot <= {{(DEPTH-1){1'b0}}, 1'b1};
-      tail_onehot <= {{(DEPTH-1){1'b0}}, 1'b1};
+      tail_bank <= {{(BANKS-1){1'b0}}, 1'b1};
+      head_bank <= {{(BANKS-1){1'b0}}, 1'b1};
+      for (b = 0; b < BANKS; b = b + 1) begin
+        tail_row[b] <= {{(ROWS-1){1'b0}}, 1'b1};
+        head_row[b] <= {{(ROWS-1){1'b0}}, 1'b1};
+      end
       count <= 6'd0;
     end else begin
-      tail_onehot <= tail_next;
+      tail_bank <= write_count[2] ? tail_bank : rotate(tail_bank, write_count[1:0]);
       if (dequeue) begin
-        head_onehot <= {head_onehot[DEPTH-2:0], head_onehot[DEPTH-1]};
+        head_bank <= rotate(head_bank, 2'd1);
+      end
+      for (b = 0; b < BANKS; b = b + 1) begin
+        if (bank_write[b]) begin
+          tail_row[b] <= {tail_row[b][ROWS-2:0], tail_row[b][ROWS-1]};
+        end
+        if (dequeue && head_bank[b]) begin
+          head_row[b] <= {head_row[b][ROWS-2:0], head_row[b][ROWS-1]};
+        end
       end
       count <= count + {3'b000, write_count} - {5'd0, dequeue};
     end
   end
 
   // head select
+  reg [WIDTH-1:0] head_entry;
+
   always @(*) begin
-    head_pair = {group_base, 40'd0};
-    head_slot = 9'd0;
-    head_part = 6'd0;
-    for (e = 0; e < DEPTH; e = e + 1) begin
-      head_pair[39:0] = head_pair[39:0] | ({40{head_onehot[e]}} & entry[e][39:0]);
-      head_slot = head_slot | ({9{head_onehot[e]}} & entry[e][48:40]);
-      head_part = head_part | ({6{head_onehot[e]}} & entry[e][54:49]);
+    head_entry = {WIDTH{1'b0}};
+    for (b = 0; b < BANKS; b = b + 1) begin
+      for (r = 0; r < ROWS; r = r + 1) begin
+        head_entry = head_entry | ({WIDTH{head_bank[b] & head_row[b][r]}} & entry[BANKS*r+b]);
+      end
     end
+    head_pair = {group_base, head_entry[39:0]};
+    head_slot = head_entry[48:40];
+    head_part = head_entry[54:49];
   end
 
   assign empty = (count == 6'd0);
