@@ -61,7 +61,14 @@ set_port_budget $core [expr {0.45 * $core_period}] s_axis_*
 set_port_budget $core [expr {0.40 * $core_period}] m_axis_*
 
 # memory port
-set_port_budget $core [expr {0.45 * $core_period}] m_axi_*
+# The layout stages repair it against the ECO revision's 55% (memory_port_setup_margin in the flow's setup), so that
+# the revision, which may change only a few spine cells, starts from paths that meet its budget. Sign-off and the
+# written views hold the base to 45%.
+set memory_port_extra 0
+if {[info exists ::flow_port_setup_margin] && [info exists ::memory_port_setup_margin]} {
+    set memory_port_extra $::memory_port_setup_margin
+}
+set_port_budget $core [expr {0.45 * $core_period + $memory_port_extra}] m_axi_*
 
 # control port, 800 ps at speed
 set_port_budget $fabric [expr {0.40 * $fabric_period}] ahb_*

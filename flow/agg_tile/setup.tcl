@@ -70,6 +70,8 @@ set eco_setup_margin 5
 set eco_hold_margin 5
 # port paths, against the reference register that sign-off picks (constraints/agg_tile_common.sdc)
 set port_setup_margin 50
+# the memory port's paths are laid out for the ECO revision's budget, 10% of the period above the base's
+set memory_port_setup_margin 111
 set port_hold_margin 20
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 
