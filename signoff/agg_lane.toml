@@ -14,6 +14,13 @@ sdc = ["constraints/agg_lane_func.sdc"]
 name = "shift"
 sdc = ["constraints/agg_lane_shift.sdc"]
 
+# the lane alone at its ports, with the spine's side and a reference model in the bench
+[[extra_bench]]
+top = "lane_port_tb"
+files = ["tests/lane/lane_port_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=levels", "+test=wrap", "+test=random +seed=3", "+test=reset"]
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
