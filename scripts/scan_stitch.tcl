@@ -58,9 +58,21 @@ proc clock_root {inst} {
     return unknown
 }
 
-# a synchronizer's first stage is fed straight from a flop of another clock
+# A synchronizer's first stage is fed from a flop of another clock, through the inverter that restores the polarity
+# of the flop's QN or through buffers.
 proc first_stage {inst domains} {
     set driver [net_driver [[$inst findITerm D] getNet]]
+    for {set depth 0} {$depth < 16 && $driver ne "NULL"} {incr depth} {
+        set source [$driver getInst]
+        if {![regexp {^(INV|BUF|HB)} [[$source getMaster] getName]]} {
+            break
+        }
+        set input [$source findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return 0
+        }
+        set driver [net_driver [$input getNet]]
+    }
     if {$driver eq "NULL"} {
         return 0
     }
