@@ -130,7 +130,7 @@ $(TILE)/final.gds: $(TILE)/stamps/gds
 	@tail -2 $(TILE)/logs/gds.log
 
 # abstract, timing views, netlist, parasitics and constraints, one corner a session
-$(TILE)/stamps/views: $(TILE)/6_final.odb FORCE
+$(TILE)/stamps/views: $(TILE)/6_final.odb $(LANE)/views/agg_lane_typical.lib FORCE
 	@scripts/stamp.sh $@ "" $< $(TILE)/final.spef $(wildcard constraints/agg_tile_*.sdc) flow/lib/views.tcl flow/lib/common.tcl \
 	    $(LANE)/views/agg_lane_typical.lib
 
