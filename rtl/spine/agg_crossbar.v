@@ -120,6 +120,8 @@ module agg_crossbar #(
     reg [LANES-1:0] released;
     reg [2:0]       released_count;
 
+    integer r;
+
     always @(posedge clk) begin
         if (!rst_n) begin
             returned <= {LANES{1'b0}};
@@ -128,7 +130,8 @@ module agg_crossbar #(
         end else begin
             returned <= credit_return;
             reserved <= burst_reserve;
-            released <= {{(LANES-1){1'b0}}, release_valid} << release_lane;
+            for (r = 0; r < LANES; r = r + 1)
+                released[r] <= release_valid & (release_lane == r[2:0]);
         end
     end
 
