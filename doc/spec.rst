@@ -704,9 +704,10 @@ lanes, by unit, and the requirements' figure stands beside each total. The
 spine's units are counted with the hierarchy kept, which leaves the
 inverters between units at the tile level and repairs less than the flat
 synthesis, so they add up to about 39,800 against the spine's 40,700.
-The totals are those of the RTL with the 32-entry lane queue, whose spine
-differs from the frozen one only in its 6-bit credit counts, so the units
-keep their frozen counts.
+The totals are those of the RTL with the 48-entry lane queue in four banks
+and the read credits reserved at issue. The unit rows keep their frozen
+counts, and the crossbar, read scheduler, write scheduler, registers and
+ingress have changed since by the logic that those mends added.
 
 .. list-table::
    :header-rows: 1
@@ -761,16 +762,20 @@ keep their frozen counts.
      -
    * - Spine
      - about 16,000
-     - 40,800 (48,200 placed)
-     - 11,580
+     - 40,100 (64,800 placed)
+     - 11,640
    * - Lane
      - about 24,000
-     - 25,600 (28,200 placed)
-     - 6,040
+     - 26,600 (31,300 placed)
+     - 6,960
    * - Tile
      - about 208,000 placed
-     - 245,400 placed
+     - 283,800 placed
      -
+
+As placed, the spine adds its clock tree and the repair buffers, among
+them those that lay the memory port out for the ECO revision's budget of
+55% of the period.
 
 The write data queue alone takes a quarter of the spine. It needs its 12
 places for the spill rates, and every other storage is either fixed by the

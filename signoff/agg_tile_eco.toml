@@ -291,8 +291,8 @@ scheme = "synchroniser"
 from = ["u_registers.start_config", "u_control.snapshot"]
 reason = "configuration and snapshot words, held stable by their handshake from before the request until after the acknowledge, each bit into a two-flop synchroniser"
 
-# spine cells added, removed, resized and moved together, at most 2% of its 68,568 cells in the base
+# spine cells added, removed, resized and moved together, at most 2% of its 64,795 cells in the base
 [[goal]]
 figure = "cells_disturbed"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
-max = 1371
+max = 1295

@@ -157,7 +157,9 @@ make ci
 
 `make ci` runs, at both levels, the sign-off command's lock, design, bench,
 coverage and mutant checks (the goals need a measured layout and are left
-to the whole run); the lane's flow through placement with
+to the whole run); the tile's check bench at 7 lanes (`make tile-checks`:
+replay with reads in order, spill with random partitions, STATUS during a
+core reset, PAIRS_IN during an ingress stall); the lane's flow through placement with
 its equivalence proof; the tile's placement; the early constraint checks of
 both levels; and the floorplan check with its failing case. `.ci/run` calls
 it. `make signoff` rebuilds both levels of the base to GDS and views, runs
