@@ -207,10 +207,13 @@ worst port paths at these budgets, from sign-off's slack check, in ps:
      - +58.1 (``m_axi_wdata``)
      - +58.0 (``m_axi_wdata``)
 
-On the base with the 32-entry lane queue, sign-off's slack check passed
-with a worst setup slack of +44.9 ps at SS and a worst hold slack of
-+8.6 ps at FF. Its port paths were not broken out, and the revision's
-sign-off has not run on that base. The test ports are constrained in
+On the base with the 48-entry lane queue, sign-off's slack check passed
+with a worst setup slack of +10.7 ps at SS and a worst hold slack of
++11.0 ps at FF. Its layout repairs the memory port against the
+revision's 55%. The revision's own timing report on that base, with
+clocks propagated, gives +33.1 ps of setup on the memory port at 55% and
++4.0 ps worst setup at SS. Port paths were not broken out in these runs.
+The test ports are constrained in
 ``shift`` only, and ``scan_en`` and ``test_mode`` are static in ``func``.
 
 Outline, pins and keep-out

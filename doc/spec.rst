@@ -762,20 +762,21 @@ ingress have changed since by the logic that those mends added.
      -
    * - Spine
      - about 16,000
-     - 40,100 (64,800 placed)
+     - 40,100 (49,000 placed)
      - 11,640
    * - Lane
      - about 24,000
-     - 26,600 (31,300 placed)
+     - 26,600 (29,000 placed)
      - 6,960
    * - Tile
      - about 208,000 placed
-     - 283,800 placed
+     - 252,300 placed
      -
 
-As placed, the spine adds its clock tree and the repair buffers, among
-them those that lay the memory port out for the ECO revision's budget of
-55% of the period.
+The placed counts are those of the detailed placement. The clock tree and
+the later repairs bring the spine to 64,795 cells and each lane to 31,283
+in the routed layout, among them the buffers that lay the memory port out
+for the ECO revision's budget of 55% of the period.
 
 The write data queue alone takes a quarter of the spine. It needs its 12
 places for the spill rates, and every other storage is either fixed by the

@@ -166,3 +166,21 @@ first stage's D pin, but the synthesized flops have QN only, and an
 inverter restores the polarity, so the check saw an inverter and let the
 stage end the chain. The stitch now follows inverters and buffers back to
 the source flop, and the base was laid out again.
+
+Result
+------
+
+The crossbar's lane of released credits was decoded by a shift of a
+one-hot vector, whose lane index has no reset, so the four-state run saw
+every lane's credit count unknown after reset and ``s_axis_tready``
+unknown from 240 ns. It is now decoded bit by bit, which changed the
+netlist, so the base was laid out once more. That base signed off with 28
+checks passing (setup +10.7 ps at SS, hold +11.0 ps at FF, DRC and LVS
+clean, every goal met) and failed ``levels``: the lane's own sign-off,
+SIGNOFF PASS, had judged an earlier build of the same lane, whose DEF,
+netlists and views are equal, but the GDS writer stamps the time, so the
+merged file differed. The revision's stage on that base ended at -16.9 ps
+with its 50 ps port margin (382 of 64,795 spine cells disturbed), and its
+own report, without margins, at +33.1 ps on the memory port. Its sign-off
+was started and had not ended in the session. At 6 lanes the replay rate
+with reads in order stays at 3.325 in the check bench, which is listed.

@@ -282,3 +282,73 @@ that sign-off judges.
      - 0
      - 0
      - 137,106 die
+   * - 2026-12-25
+     - ``2026-12-25-read-credits.rst``
+     - ``agg_lane``, 48-entry queue as one array
+     - GDS and views (flow's figures)
+     - +327.5 ps
+     - 0
+     - +11.3 ps
+     - 0
+     - 0
+     - 11,649 die, 64% utilised
+   * - 2026-12-25
+     - ``2026-12-25-read-credits.rst``
+     - ``agg_lane``, 48-entry queue in four banks
+     - GDS, views, sign-off PASS
+     - +324.6 ps
+     - 0
+     - +10.3 ps
+     - 0
+     - 0
+     - 11,649 die, 4,781 cells
+   * - 2026-12-25
+     - ``2026-12-25-read-credits.rst``
+     - ``agg_tile``, memory port laid out at 45%
+     - GDS; sign-off stopped after slack passed (36 of 36); the revision's stage at -84.5 ps
+     - +6.1 ps in the flow
+     - 0
+     - +11.4 ps in the flow
+     - 0
+     - 0
+     - 137,106 die
+   * - 2026-12-25
+     - ``2026-12-25-read-credits.rst``
+     - ``agg_tile``, memory port laid out at 55%
+     - GDS; sign-off FAIL on crossings (a scan chain ended on a synchronizer), stopped; the revision's stage at +3.7 ps with its margin
+     - +1.4 ps in the flow, with the layout margins
+     - 0
+     - +10.6 ps in the flow
+     - 0
+     - 0
+     - 137,106 die
+   * - 2026-12-25
+     - ``2026-12-25-read-credits.rst``
+     - ``agg_tile``, scan chain end mended
+     - GDS; sign-off stopped (crossings passed) for the crossbar's four-state mend
+     - -10.2 ps in the flow on ``m_axi_*``, with the layout margins
+     - 
+     - +0.9 ps in the flow
+     - 0
+     - 0
+     - 137,106 die
+   * - 2026-12-25
+     - ``2026-12-25-read-credits.rst``
+     - ``agg_tile``, crossbar's four-state mend
+     - GDS, views, sign-off (FAIL on ``levels`` alone: the lane's report judged an equal layout of an earlier build), own checks
+     - +10.7 ps
+     - 0
+     - +11.0 ps
+     - 0
+     - 0
+     - 137,106 die, 9,211 cells
+   * - 2026-12-25
+     - ``2026-12-25-read-credits.rst``
+     - ``agg_tile`` ECO revision on that base
+     - GDS, views, own checks; sign-off not finished in the session
+     - +4.0 ps in the stage's report (memory port +33.1 ps at 55%)
+     - 
+     - +11.3 ps in the stage's report
+     - 0
+     - 0
+     - 137,106 die

@@ -18,54 +18,55 @@ Seven lanes were chosen at trial synthesis as the count nearest the planned
 
 ## Status
 
-The replay rate now reaches its bound in the RTL: each lane's input queue
-has 32 entries of 55 bits, with one copy of GROUP_BASE, and the spine gives
-32 credits a lane (`runs/2026-12-25-replay-rate.rst`). `spill1` replays
-3.642 records per cycle against 3.6 with seven lanes, and every other bench
-figure is unchanged. A holding stage beside each lane in the spine reached
-the rate too but did not route, and was taken out. The lane and the base
-tile were rebuilt on this RTL; the ECO revision was rebuilt from the new
-base's routed tile.
+This revision mends four faults of the tile's RTL and two of the ECO
+revision's flow, and lays out the lane and both revisions of the tile again
+(`runs/2026-12-25-read-credits.rst`):
 
-Release 1.1 is not cut. No clean-checkout `make signoff` of the new RTL has
-run. The figures below come from builds in the working tree of the design
-files of commit `dec35f8` (RTL, flow and constraints are unchanged since),
-made between 05:51 and 08:20 UTC on 2026-12-25 with signoff 1.6d. The
-lane's second sign-off ran at `f4bfbd4`, and `runs/signoff.csv` holds the
-figures of the base's run and of that lane run. The parts of `make ci`
-ran on this tree, not from a clean clone: the function checks of both
-levels (the lane's open only on its listed mutant score), the lane's
-equivalence proof, the early checks of both levels and the floorplan check
-with its failing case.
+- A read burst now takes 16 credits of its lane when it is issued, so read
+  data never wait for a lane's queue, and the lane's input queue has 48
+  entries in four banks of 12. `spill1` replays 3.708 records per cycle
+  with read beats interleaved and 3.632 with each burst returned whole and
+  in address order (2.08 before).
+- Write grants keep the lanes' turn order across the grant spacing: the
+  spill run with each lane's partitions drawn at random gives 3.98 records
+  per cycle (3.467 before).
+- STATUS and the other read-only registers read 0 once the fabric's copy
+  is 32 `hclk` cycles old, as while `rst_n` holds the core in reset.
+- PAIRS_IN and OUT_OF_BLOCK count pairs at the port handshake.
+- The revision's timing report times propagated clocks, and its added,
+  removed, resized and moved spine cells are held to one budget of 2%, in
+  the stage and in its sign-off goals. Its configuration includes its own
+  locked limits, with the memory port at 55%.
+
+The tile's check bench (`tests/tile`, `make tile-checks`) has a test for
+each of the four RTL faults; each failed on the RTL of `d4296cc` and passes
+now. The lane has a second bench at its own ports (`tests/lane`), which its
+sign-off runs beside the tile's bench.
+
+The figures below come from builds of the design files of commit
+`9e67b1c` (RTL, constraints and flow are unchanged since), made between 21:07 and 22:57 UTC on 2026-12-25 with signoff
+1.6d on 15 cores, in the working tree, not from a clean checkout. The
+lane's whole sign-off ran on a build whose lane files, DEF, netlists and
+views are equal to this one's (compared by SHA-256), before the crossbar's
+last change, a bit-wise decode of the released-credit lane that the
+four-state run needed; its bench, size, placement, routing, slack,
+exception, power and constraint figures were then recorded again on the
+final RTL with `--only ... --record`. `runs/signoff.csv` holds the
+figures of these runs. No clean-checkout `make signoff` and no clean-clone
+CI run was made of this revision. The parts of `make ci` ran on this tree:
+the function checks of both levels (in the sign-off runs), the tile's check
+bench, the lane's equivalence proof, the early checks of both levels and
+the floorplan check with its failing case.
 
 Verdicts:
 
-- `agg_tile`, base revision: SIGNOFF FAIL on two items only. Its other 27
-  checks pass, the replay goal among them (3.642), with setup +44.9 ps at
-  SS and hold +8.6 ps at FF, drop 1.12%, DRC and LVS clean. `levels` fails
-  because the lane's report said FAIL, and `goals` because the pending row
-  of the replay rate no longer failed; that row is now removed. The run
-  recorded its figures in `runs/signoff.csv`. After the lane's second run
-  (below), a `--only levels,goals` run marks `levels` open, following the
-  lane's open item; its goals need the whole run's figures.
-- `agg_lane`: SIGNOFF OPEN, 27 checks pass (setup +353.4 ps, hold +9.4
-  ps, drop 0.55%, 57.0 mW, DRC and LVS clean); open on its mutant score
-  alone, 83.3% of all against 85% (control 80%), listed. The run recorded
-  its figures in `runs/signoff.csv`.
-- `agg_tile`, ECO revision: rebuilt from the new base's routed tile, with
-  its own checks passing (clock network equal to the base's, lanes equal,
-  disturbed 0 added, 0 removed, 278 resized and 291 moved against 1,190),
-  but its sign-off was not run on this base (open). The stage's own
-  timing, which holds the memory port 50 ps inside its budget, ends at
-  -51.7 ps on that port at SS.
-- The revision's own equivalence check (`make eq-eco`) now passes as a
-  chain of three complete proofs (`runs/2026-12-25-eco-equivalence.rst`),
-  and fails on a netlist with one register tied high.
-- The project's own checks of the base: flat timing, latency, floorplan,
-  power sources, gate checks (12 of 12), scan shift and the four-state run
-  pass, and each failing case fails as it should.
-  `make check-targets` passes 4 of 4 after both sign-offs, with the drop
-  of both levels at 1.67% against 3%, and its failing case fails.
+- `agg_lane`: SIGNOFF PASS, 28 checks: setup +324.6 ps at SS, hold +10.3
+  ps at FF, drop 0.33%, 57.3 mW, DRC and LVS clean, coverage 99.7% of
+  lines and 98.9% of branches, mutants 28 of 30 (93.3%) and 17 of 20 in
+  control (85%).
+- `agg_tile`, base revision: SIGNOFF FAIL on `levels` alone, with 28 checks passing: setup +10.7 ps at SS, hold +11.0 ps at FF, drop 0.65%, DRC and LVS clean, coverage 99.8% of lines and 99.5% of branches, mutants 30 of 30 and 20 of 20, and every goal met (replay 3.708, in order 3.632, spill at random 3.980). `levels` failed because the lane's own sign-off judged an earlier build of the same lane: its DEF, netlists and views are equal to this build's, but the GDS writer stamps the time, so the file that the tile merged differs and no lane run has judged it. Without a lane report for that GDS, sign-off counted no power for the lanes: its 27.3 mW and its drop of 0.65% are the spine's alone (the lanes' own run gives 57.3 mW each, and the flow's drop analysis with the lanes' power reads 1.06%). The item is now listed in `signoff/pending`, so a rerun would read OPEN until the lane's sign-off runs on the same build.
+- `agg_tile`, ECO revision: its sign-off started at 22:23 and had not ended when this README was written. The 14 checks that had ended pass: lock, size, design, structure, bench, equivalence, crossings, coverage, frozen, placement, gate-level simulation, RTL, LVS and power. Its timing, drop, routing, DRC, `levels` and goals had not reported. The stage's own timing report, with clocks propagated and the constraints as sign-off reads them, gives setup +4.0 ps at SS (the memory port +33.1 ps at 55%) and hold +11.3 ps at FF.
+- The project's own checks: the tile's check bench at 7 lanes (all four tests), flat timing, latency, floorplan, power sources, gate checks, scan shift and the four-state run pass, `make check-targets` passes 4 of 4, and each failing case fails as it should. At 6 lanes the check bench's replay with reads in order gives 3.325 against 3.6 and fails (listed).
 
 Release 1.0 stays buildable from its commit `e697e67`. Its release run
 (`runs/2026-12-24-release-1.0-run.rst`) gave `agg_lane` SIGNOFF PASS (28
@@ -74,56 +75,54 @@ alone (3.319 against 3.6).
 
 | Target | Specification | Base revision | ECO revision | Source |
 |---|---|---|---|---|
-| clock | 900 MHz at SS, 5% OCV, 33 ps setup and 8 ps hold uncertainty | lane setup +353.4 ps, hold +9.4 ps; tile setup +44.9 ps, hold +8.6 ps | sign-off not run on the new base | sign-off |
-| memory port budget | 45% of the period (base), 55% (ECO) | met in the base's sign-off (slack, sdc) | stage timing -51.7 ps at SS with its 50 ps port margin; sign-off not run; the command's audit binds the locked 45% (open, `tool:`) | sign-off, `make eco` log |
-| result pins | east edge (base), east third of the south edge (ECO) | east edge | south edge, x 361.744 to 403.504 um, packer's cells around x 385.4 um | `make eco` log |
-| ECO disturbance | at most 2% of the spine's instances of each kind (1,190 of 59,549), lane master unchanged | | 0 added, 0 removed, 278 resized, 291 moved (stage log); lanes equal to the base's | `make eco`, `make check-eco-lane` |
-| ECO clock network | no clock cell or net changed, no new register | | equal: 749 cells, 751 nets, 11,589 sinks | `make check-eco-clocks` |
-| ECO equivalence | routed netlist equal to the RTL | | three complete proofs: RTL to synthesized (19 s), to base routed (6 s), to revision routed (3 s); the bad case fails | `make eq-eco`, `make eq-eco-bad` |
-| flat timing, both levels | no negative slack | setup +35.7 ps (func, SS), hold +8.3 ps (func, FF); shift +748.7 ps and +8.3 ps | not run | `make flat-timing` |
+| clock | 900 MHz at SS, 5% OCV, 33 ps setup and 8 ps hold uncertainty | lane setup +324.6 ps, hold +10.3 ps; tile setup +10.7 ps, hold +11.0 ps | setup +4.0 ps in the stage's report (sign-off not finished), hold +11.3 ps in the stage's report | sign-off |
+| memory port budget | 45% of the period (base), 55% (ECO) | met in the base's sign-off (slack, sdc); laid out against 55% | sign-off's slack check not finished; the stage's own report at 55%, clocks propagated: setup +33.1 ps, hold +76.0 ps at SS | sign-off, `make eco` |
+| result pins | east edge (base), east third of the south edge (ECO) | east edge | south edge, x 361.744 to 403.504 um, the packer's cells around x 384.4 um | `make eco` log |
+| ECO disturbance | added, removed, resized and moved spine cells together at most 2% of the spine (1,295 of 64,795), lane master unchanged | | 0 added, 0 removed, 91 resized and 291 moved, 382 together (stage log); sign-off's frozen check passes, its goal had not reported; lanes equal to the base's | `make eco`, sign-off goals, `make check-eco-lane` |
+| ECO clock network | no clock cell or net changed, no new register | | equal: 798 cells, 800 nets, 11,642 sinks; 11,635 registers and clock gates in both | `make check-eco-clocks`, `make eco` |
+| ECO equivalence | routed netlist equal to the RTL | | three complete proofs: RTL to synthesized, to base routed, to revision routed; the bad case fails | `make eq-eco`, `make eq-eco-bad` |
+| flat timing, both levels | no negative slack | setup +4.1 ps (func, SS), hold +11.3 ps (func, FF); shift +684.1 ps and +11.3 ps | not run | `make flat-timing` |
 | resident throughput | 4.0 pairs per cycle | 4.000 | same RTL | bench `workload` |
-| spill rate, steady state | memory port bound, 3.6 a cycle | 4.000 records in turn, 3.997 at random, 4.000 pairs at the ingress | same RTL | bench `spill_sustained` |
+| spill rate, steady state | memory port bound, 3.6 a cycle | 4.000 records in turn, 3.980 at random, 4.000 pairs at the ingress | same RTL | bench `spill_sustained` |
+| spill rate, each lane's partitions at random | 3.6 | 3.961 to 3.987 over 8 inputs (7 lanes); 3.691 to 3.693 with 6 lanes, 3.979 to 3.997 with 8 | same RTL | `make tile-checks`, `make tile-checks-lanes` |
 | spill1 window | no goal: it includes the staging fill | 2.904 records per cycle | same RTL | bench `spill1` |
-| replay rate | 3.6 records per cycle with 7 lanes replaying | 3.642 (3.191 with 6 lanes and 3.167 with 8, open) | same RTL and bench | bench `spill1`, `make bench-lanes` |
+| replay rate | 3.6 records per cycle with 7 lanes replaying | 3.708 with read beats interleaved, 3.632 with each burst whole and in order; 3.781 with a 20-cycle memory in order; with 6 lanes 3.339, 3.241 and 3.325 (open), with 8 lanes 3.889, 3.903 and 4.000 | same RTL and bench | bench `spill1`, `make bench-lanes`, `make tile-checks(-lanes)` |
+| STATUS during `rst_n` | no READY or BUSY once 40 `hclk` cycles of the reset have passed | met | same RTL | `make tile-checks` |
+| PAIRS_IN during a stall | the accepted count within 40 `hclk` cycles | met | same RTL | `make tile-checks` |
 | latency | a pair completes within 9 cycles of entering its lane | 8 cycles | same RTL | `make check-latency` |
 | outline | lane at most 11,800 um2, tile at most 140,000 um2 | lane 76.608 x 152.064 um (11,649 um2), tile 405.504 x 338.112 um (137,106 um2) | unchanged | sign-off goals |
-| tile size | about 208,000 cells as placed | 245,419 (spine 48,159 + 7 x 28,180), 18% over (open) | | `make check-targets` |
-| spine size | about 16,000 cells | 40,807 synthesized, 59,549 in the spine's layout with buffers | | sign-off figures, `make eco` log |
-| lane size | about 24,000 cells | 25,573 synthesized | | synthesis log |
-| SLVT share | at most 25% of cells | lane 0.3%, tile 9.9% | | `make check-targets` |
-| static IR drop | lane 1.0%, tile 2.0%, 3% per rail | lane 0.55%, tile 1.12% | not run | sign-off |
-| slew, capacitance, fanout | the kit's limits | pass at both levels | not run | sign-off |
-| scan | every chain shifts | lane 8 chains of 751 to 755 flops; tile 7 clk chains of 7,595 to 7,596 and the hclk chain of 663, no mismatch; 75.96 us a pattern at 100 MHz | not run | `make scan-shift` |
+| tile size | about 208,000 cells as placed | 252,279 (spine 49,006 + 7 x 29,039 after detailed placement), 21% over (open) | | `make check-targets` |
+| spine size | about 16,000 cells | 40,063 synthesized, 64,795 in the spine's layout with buffers | | synthesis log, `make eco` log |
+| lane size | about 24,000 cells | 26,626 synthesized, 31,283 placed | | sign-off figures |
+| SLVT share | at most 25% of cells | lane 0.3%, tile 9.3% | | `make check-targets` |
+| static IR drop | lane 1.0%, tile 2.0%, 3% per rail | lane 0.33%, tile 0.65% without the lanes' power (1.06% in the flow's analysis with it) | not finished | sign-off |
+| slew, capacitance, fanout | the kit's limits | pass at both levels | not finished | sign-off |
+| scan | every chain shifts | lane 8 chains of 866 to 870 flops; tile 7 `clk` chains of 8,519 to 8,523 and the `hclk` chain of 670, no mismatch; 85.23 us a pattern at 100 MHz | not run | `make scan-shift` |
 | coverage | 90% of lines and branches | lane 99.7% / 98.9%, tile 99.8% / 99.5% | | sign-off |
-| mutants | 85% of all, 70% of control | lane 25 of 30 (83.3%, open), control 80%; tile 100% of all and of control | | sign-off |
-| DRC, LVS | no class of error beyond a stock block's | lane and tile clean | not run | sign-off |
+| mutants | 85% of all, 70% of control | lane 28 of 30 (93.3%), control 17 of 20 (85%); tile 30 of 30 (100%), control 20 of 20 | | sign-off |
+| DRC, LVS | no class of error beyond a stock block's | lane clean, tile clean | LVS clean, DRC not finished | sign-off |
 
 Closed: specification and interface (`doc/`), the review table with its
-tests (DR-1 to DR-46), the protocol models (`make model`), the RTL and the
-testbench, coverage and mutants of the tile, synthesis, scan, floorplan,
-placement, clock trees, routing, GDS and views of both levels, the base
-tile's sign-off checks but `levels`, the ECO revision's scripted stage with
-its frozen clock network and its own equivalence proof, and every other
-target in the table that is met.
+tests (DR-1 to DR-46), the protocol models (`make model`), the RTL, the
+testbench and the tile's and lane's own benches, coverage and mutants of
+both levels, synthesis, scan, floorplan, placement, clock trees, routing,
+GDS and views of both levels, the lane's sign-off, the base tile's sign-off checks but `levels`, the ECO revision's scripted
+stage with its frozen clock network, one disturbance budget and its own
+equivalence proof, and every other target in the table that is met.
 
 Open, each in `signoff/pending` with its best figure and cause, or below:
-- the lane's mutant score, 83.3% of all against 85%: survivor 17, a queue
-  partition bit stuck at 1, was killed by a monitor inside the lane, which
-  sign-off's design check refuses in a bench, and no test at the lane's
-  ports has been written yet (`runs/2026-12-25-replay-rate.rst`);
-- the replay rate with 6 and 8 lanes, 3.191 and 3.167 against 3.6; with 8
-  lanes the spill rates of release 1.0 stand below the bound too (2.414
-  in turn, 3.360 at random), so the bounds hold at the built 7 lanes only
-  (`runs/2026-12-25-replay-rate.rst`);
-- the tile size, 245,419 placed cells against about 208,000 (spine 48,159
-  and seven lanes of 28,180);
-- the ECO revision's sign-off on the new base, which was not run, and its
-  memory port, at -51.7 ps in the stage's timing with a 50 ps margin;
-- a fault of the command: the ECO revision's 55% memory-port entry does not
-  bind in its constraint audit, which keeps the locked 45% entry; the 55%
-  constraints are timed, and the revision's own timing report stands in;
-- release 1.1: no clean-checkout `make signoff` of this RTL has run, so
-  none of these figures comes from a release run.
+- the lane's sign-off of the GDS that this build of the tile merged, which
+  the tile's `levels` check needs; the lane's run judged an equal layout
+  of an earlier build (`agg_tile*:levels:agg_lane`);
+- the ECO revision's sign-off on this base, started but not finished in
+  this session;
+- the replay rate with 6 lanes: 3.339 with read beats interleaved, 3.241
+  with bursts in order, and 3.325 in the check bench, against 3.6
+  (`tile_checks_lanes`); 7 and 8 lanes meet it;
+- the tile size, 252,279 placed cells against about 208,000
+  (`tile_cells`);
+- no clean-checkout `make signoff` and no clean-clone CI run of this
+  revision.
 
 ## Layout
 
