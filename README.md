@@ -65,7 +65,17 @@ Verdicts:
   lines and 98.9% of branches, mutants 28 of 30 (93.3%) and 17 of 20 in
   control (85%).
 - `agg_tile`, base revision: SIGNOFF FAIL on `levels` alone, with 28 checks passing: setup +10.7 ps at SS, hold +11.0 ps at FF, drop 0.65%, DRC and LVS clean, coverage 99.8% of lines and 99.5% of branches, mutants 30 of 30 and 20 of 20, and every goal met (replay 3.708, in order 3.632, spill at random 3.980). `levels` failed because the lane's own sign-off judged an earlier build of the same lane: its DEF, netlists and views are equal to this build's, but the GDS writer stamps the time, so the file that the tile merged differs and no lane run has judged it. Without a lane report for that GDS, sign-off counted no power for the lanes: its 27.3 mW and its drop of 0.65% are the spine's alone (the lanes' own run gives 57.3 mW each, and the flow's drop analysis with the lanes' power reads 1.06%). The item is now listed in `signoff/pending`, so a rerun would read OPEN until the lane's sign-off runs on the same build.
-- `agg_tile`, ECO revision: its sign-off started at 22:23 and had not ended when this README was written. The 14 checks that had ended pass: lock, size, design, structure, bench, equivalence, crossings, coverage, frozen, placement, gate-level simulation, RTL, LVS and power. Its timing, drop, routing, DRC, `levels` and goals had not reported. The stage's own timing report, with clocks propagated and the constraints as sign-off reads them, gives setup +4.0 ps at SS (the memory port +33.1 ps at 55%) and hold +11.3 ps at FF.
+- `agg_tile`, ECO revision: its sign-off started at 22:23 and had not
+  ended when this README was written (23:16). The 20 checks that had
+  ended pass: lock, size, design, structure, bench, equivalence,
+  crossings, coverage, frozen, placement, gate-level simulation, RTL, LVS,
+  power, grid, parasitics, electrical, slack (36 of 36, with the memory
+  port at 55%), corners, macros and mutants. Its DRC, drop, routing,
+  constraint checks, `levels` and goals had not reported, and `levels`
+  will fail for the same reason as the base's. The stage's own timing
+  report, with clocks propagated and the constraints as sign-off reads
+  them, gives setup +4.0 ps at SS (the memory port +33.1 ps at 55%) and
+  hold +11.3 ps at FF.
 - The project's own checks: the tile's check bench at 7 lanes (all four tests), flat timing, latency, floorplan, power sources, gate checks, scan shift and the four-state run pass, `make check-targets` passes 4 of 4, and each failing case fails as it should. At 6 lanes the check bench's replay with reads in order gives 3.325 against 3.6 and fails (listed).
 
 Release 1.0 stays buildable from its commit `e697e67`. Its release run
@@ -76,7 +86,7 @@ alone (3.319 against 3.6).
 | Target | Specification | Base revision | ECO revision | Source |
 |---|---|---|---|---|
 | clock | 900 MHz at SS, 5% OCV, 33 ps setup and 8 ps hold uncertainty | lane setup +324.6 ps, hold +10.3 ps; tile setup +10.7 ps, hold +11.0 ps | setup +4.0 ps in the stage's report (sign-off not finished), hold +11.3 ps in the stage's report | sign-off |
-| memory port budget | 45% of the period (base), 55% (ECO) | met in the base's sign-off (slack, sdc); laid out against 55% | sign-off's slack check not finished; the stage's own report at 55%, clocks propagated: setup +33.1 ps, hold +76.0 ps at SS | sign-off, `make eco` |
+| memory port budget | 45% of the period (base), 55% (ECO) | met in the base's sign-off (slack, sdc); laid out against 55% | met in sign-off's slack check (36 of 36), its sdc audit not finished; the stage's own report at 55%, clocks propagated: setup +33.1 ps, hold +76.0 ps at SS | sign-off, `make eco` |
 | result pins | east edge (base), east third of the south edge (ECO) | east edge | south edge, x 361.744 to 403.504 um, the packer's cells around x 384.4 um | `make eco` log |
 | ECO disturbance | added, removed, resized and moved spine cells together at most 2% of the spine (1,295 of 64,795), lane master unchanged | | 0 added, 0 removed, 91 resized and 291 moved, 382 together (stage log); sign-off's frozen check passes, its goal had not reported; lanes equal to the base's | `make eco`, sign-off goals, `make check-eco-lane` |
 | ECO clock network | no clock cell or net changed, no new register | | equal: 798 cells, 800 nets, 11,642 sinks; 11,635 registers and clock gates in both | `make check-eco-clocks`, `make eco` |
@@ -96,7 +106,7 @@ alone (3.319 against 3.6).
 | lane size | about 24,000 cells | 26,626 synthesized, 31,283 placed | | sign-off figures |
 | SLVT share | at most 25% of cells | lane 0.3%, tile 9.3% | | `make check-targets` |
 | static IR drop | lane 1.0%, tile 2.0%, 3% per rail | lane 0.33%, tile 0.65% without the lanes' power (1.06% in the flow's analysis with it) | not finished | sign-off |
-| slew, capacitance, fanout | the kit's limits | pass at both levels | not finished | sign-off |
+| slew, capacitance, fanout | the kit's limits | pass at both levels | pass | sign-off |
 | scan | every chain shifts | lane 8 chains of 866 to 870 flops; tile 7 `clk` chains of 8,519 to 8,523 and the `hclk` chain of 670, no mismatch; 85.23 us a pattern at 100 MHz | not run | `make scan-shift` |
 | coverage | 90% of lines and branches | lane 99.7% / 98.9%, tile 99.8% / 99.5% | | sign-off |
 | mutants | 85% of all, 70% of control | lane 28 of 30 (93.3%), control 17 of 20 (85%); tile 30 of 30 (100%), control 20 of 20 | | sign-off |
