@@ -352,3 +352,23 @@ that sign-off judges.
      - 0
      - 0
      - 137,106 die
+   * - 2026-12-26
+     - ``2026-12-26-signoff-one-build.rst``
+     - ``agg_lane``, the same layout built again
+     - GDS, views, sign-off PASS
+     - +324.6 ps
+     - 0
+     - +10.3 ps
+     - 0
+     - 0
+     - 11,649 die, 4,781 cells
+   * - 2026-12-26
+     - ``2026-12-26-signoff-one-build.rst``
+     - ``agg_tile``, the same layout built again, with that lane
+     - GDS, views, sign-off PASS (29 checks), own checks
+     - +10.7 ps
+     - 0
+     - +11.0 ps
+     - 0
+     - 0
+     - 137,106 die, 9,211 cells

@@ -35,7 +35,7 @@ agg_tile,exceptions,6
 agg_tile,hold_slack_ns,0.010977
 agg_tile,max_delays_ns,1
 agg_tile,period_ns,1.111
-agg_tile,power_mw,27.3199
+agg_tile,power_mw,428.586
 agg_tile,setup_slack_ns,0.01069
 agg_tile,synth_cells,40056
 agg_tile,timed_endpoints,52151

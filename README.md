@@ -43,20 +43,17 @@ each of the four RTL faults; each failed on the RTL of `d4296cc` and passes
 now. The lane has a second bench at its own ports (`tests/lane`), which its
 sign-off runs beside the tile's bench.
 
-The figures below come from builds of the design files of commit
-`9e67b1c` (RTL, constraints and flow are unchanged since), made between 21:07 and 22:57 UTC on 2026-12-25 with signoff
-1.6d on 15 cores, in the working tree, not from a clean checkout. The
-lane's whole sign-off ran on a build whose lane files, DEF, netlists and
-views are equal to this one's (compared by SHA-256), before the crossbar's
-last change, a bit-wise decode of the released-credit lane that the
-four-state run needed; its bench, size, placement, routing, slack,
-exception, power and constraint figures were then recorded again on the
-final RTL with `--only ... --record`. `runs/signoff.csv` holds the
-figures of these runs. No clean-checkout `make signoff` and no clean-clone
-CI run was made of this revision. The parts of `make ci` ran on this tree:
-the function checks of both levels (in the sign-off runs), the tile's check
-bench, the lane's equivalence proof, the early checks of both levels and
-the floorplan check with its failing case.
+The figures below come from one build of the design files of commit
+`69c6504` (RTL, constraints and flow as in `9e67b1c`), made in the working
+tree from 23:43 UTC on 2026-12-25 with signoff 1.6d on 15 cores, and from
+the whole sign-off of each level on that build, with `--record`
+(`runs/2026-12-26-signoff-one-build.rst`). The lane and the tile were laid
+out again from their floorplan and synthesis stages, and the layouts are
+equal to the earlier build's (the lane's DEF, netlists and views by
+SHA-256, the tile's slack after every stage). `runs/signoff.csv` holds the
+figures of these runs. CI's run of `.ci/run` on a clean checkout of
+`69c6504` passed in 26 min; no `make signoff` was run from a clean
+checkout.
 
 Verdicts:
 
@@ -64,19 +61,20 @@ Verdicts:
   ps at FF, drop 0.33%, 57.3 mW, DRC and LVS clean, coverage 99.7% of
   lines and 98.9% of branches, mutants 28 of 30 (93.3%) and 17 of 20 in
   control (85%).
-- `agg_tile`, base revision: SIGNOFF FAIL on `levels` alone, with 28 checks passing: setup +10.7 ps at SS, hold +11.0 ps at FF, drop 0.65%, DRC and LVS clean, coverage 99.8% of lines and 99.5% of branches, mutants 30 of 30 and 20 of 20, and every goal met (replay 3.708, in order 3.632, spill at random 3.980). `levels` failed because the lane's own sign-off judged an earlier build of the same lane: its DEF, netlists and views are equal to this build's, but the GDS writer stamps the time, so the file that the tile merged differs and no lane run has judged it. Without a lane report for that GDS, sign-off counted no power for the lanes: its 27.3 mW and its drop of 0.65% are the spine's alone (the lanes' own run gives 57.3 mW each, and the flow's drop analysis with the lanes' power reads 1.06%). The item is now listed in `signoff/pending`, so a rerun would read OPEN until the lane's sign-off runs on the same build.
-- `agg_tile`, ECO revision: its sign-off started at 22:23 and had not
-  ended when this README was written (23:16). The 20 checks that had
-  ended pass: lock, size, design, structure, bench, equivalence,
-  crossings, coverage, frozen, placement, gate-level simulation, RTL, LVS,
-  power, grid, parasitics, electrical, slack (36 of 36, with the memory
-  port at 55%), corners, macros and mutants. Its DRC, drop, routing,
-  constraint checks, `levels` and goals had not reported, and `levels`
-  will fail for the same reason as the base's. The stage's own timing
-  report, with clocks propagated and the constraints as sign-off reads
-  them, gives setup +4.0 ps at SS (the memory port +33.1 ps at 55%) and
-  hold +11.3 ps at FF.
-- The project's own checks: the tile's check bench at 7 lanes (all four tests), flat timing, latency, floorplan, power sources, gate checks, scan shift and the four-state run pass, `make check-targets` passes 4 of 4, and each failing case fails as it should. At 6 lanes the check bench's replay with reads in order gives 3.325 against 3.6 and fails (listed).
+- `agg_tile`, base revision: SIGNOFF PASS, 29 checks: setup +10.7 ps at
+  SS, hold +11.0 ps at FF, drop 0.98% with the lanes' power (1.31% for
+  both levels together), 428.6 mW, DRC and LVS clean, coverage 99.8% of
+  lines and 99.5% of branches, mutants 30 of 30 and 20 of 20 in control,
+  `levels` passed on the lane's report of this build, and all seven goals
+  met (replay 3.708, in order 3.632, spill 4.0 in turn and 3.980 at
+  random, ingress 4.0, resident 4.0, die 137,106 um2).
+- `agg_tile`, ECO revision: its sign-off on this base was running when this README was
+  written (started 02:53 UTC); its stage and own checks pass as below.
+- The project's own checks: the tile's check bench at 7 lanes (all four
+  tests), flat timing, latency, floorplan, power sources, gate checks, scan
+  shift and the four-state run pass, `make check-targets` passes 4 of 4,
+  and each failing case fails as it should. At 6 lanes the check bench's
+  replay with reads in order gives 3.325 against 3.6 and fails (listed).
 
 Release 1.0 stays buildable from its commit `e697e67`. Its release run
 (`runs/2026-12-24-release-1.0-run.rst`) gave `agg_lane` SIGNOFF PASS (28
@@ -85,10 +83,10 @@ alone (3.319 against 3.6).
 
 | Target | Specification | Base revision | ECO revision | Source |
 |---|---|---|---|---|
-| clock | 900 MHz at SS, 5% OCV, 33 ps setup and 8 ps hold uncertainty | lane setup +324.6 ps, hold +10.3 ps; tile setup +10.7 ps, hold +11.0 ps | setup +4.0 ps in the stage's report (sign-off not finished), hold +11.3 ps in the stage's report | sign-off |
-| memory port budget | 45% of the period (base), 55% (ECO) | met in the base's sign-off (slack, sdc); laid out against 55% | met in sign-off's slack check (36 of 36), its sdc audit not finished; the stage's own report at 55%, clocks propagated: setup +33.1 ps, hold +76.0 ps at SS | sign-off, `make eco` |
+| clock | 900 MHz at SS, 5% OCV, 33 ps setup and 8 ps hold uncertainty | lane setup +324.6 ps, hold +10.3 ps; tile setup +10.7 ps, hold +11.0 ps | setup +4.0 ps, hold +11.3 ps in the stage's report (sign-off running) | sign-off |
+| memory port budget | 45% of the period (base), 55% (ECO) | met in the base's sign-off (slack, sdc); laid out against 55% | sign-off running; the stage's own report at 55%, clocks propagated: setup +33.1 ps, hold +76.0 ps at SS | sign-off, `make eco` |
 | result pins | east edge (base), east third of the south edge (ECO) | east edge | south edge, x 361.744 to 403.504 um, the packer's cells around x 384.4 um | `make eco` log |
-| ECO disturbance | added, removed, resized and moved spine cells together at most 2% of the spine (1,295 of 64,795), lane master unchanged | | 0 added, 0 removed, 91 resized and 291 moved, 382 together (stage log); sign-off's frozen check passes, its goal had not reported; lanes equal to the base's | `make eco`, sign-off goals, `make check-eco-lane` |
+| ECO disturbance | added, removed, resized and moved spine cells together at most 2% of the spine (1,295 of 64,795), lane master unchanged | | 0 added, 0 removed, 91 resized and 291 moved, 382 together (stage log); sign-off's goal running; lanes equal to the base's | `make eco`, sign-off goals, `make check-eco-lane` |
 | ECO clock network | no clock cell or net changed, no new register | | equal: 798 cells, 800 nets, 11,642 sinks; 11,635 registers and clock gates in both | `make check-eco-clocks`, `make eco` |
 | ECO equivalence | routed netlist equal to the RTL | | three complete proofs: RTL to synthesized, to base routed, to revision routed; the bad case fails | `make eq-eco`, `make eq-eco-bad` |
 | flat timing, both levels | no negative slack | setup +4.1 ps (func, SS), hold +11.3 ps (func, FF); shift +684.1 ps and +11.3 ps | not run | `make flat-timing` |
@@ -96,7 +94,7 @@ alone (3.319 against 3.6).
 | spill rate, steady state | memory port bound, 3.6 a cycle | 4.000 records in turn, 3.980 at random, 4.000 pairs at the ingress | same RTL | bench `spill_sustained` |
 | spill rate, each lane's partitions at random | 3.6 | 3.961 to 3.987 over 8 inputs (7 lanes); 3.691 to 3.693 with 6 lanes, 3.979 to 3.997 with 8 | same RTL | `make tile-checks`, `make tile-checks-lanes` |
 | spill1 window | no goal: it includes the staging fill | 2.904 records per cycle | same RTL | bench `spill1` |
-| replay rate | 3.6 records per cycle with 7 lanes replaying | 3.708 with read beats interleaved, 3.632 with each burst whole and in order; 3.781 with a 20-cycle memory in order; with 6 lanes 3.339, 3.241 and 3.325 (open), with 8 lanes 3.889, 3.903 and 4.000 | same RTL and bench | bench `spill1`, `make bench-lanes`, `make tile-checks(-lanes)` |
+| replay rate | 3.6 records per cycle with 7 lanes replaying | 3.708 with read beats interleaved, 3.632 with each burst whole and in order; 3.781 with a 20-cycle memory in order; with 6 lanes 3.339, 3.241 and 3.325 (open), with 8 lanes 3.889, 3.903 and 4.000 (the bench's 8-lane run on this RTL) | same RTL and bench | bench `spill1`, `make bench-lanes`, `make tile-checks(-lanes)` |
 | STATUS during `rst_n` | no READY or BUSY once 40 `hclk` cycles of the reset have passed | met | same RTL | `make tile-checks` |
 | PAIRS_IN during a stall | the accepted count within 40 `hclk` cycles | met | same RTL | `make tile-checks` |
 | latency | a pair completes within 9 cycles of entering its lane | 8 cycles | same RTL | `make check-latency` |
@@ -105,34 +103,30 @@ alone (3.319 against 3.6).
 | spine size | about 16,000 cells | 40,063 synthesized, 64,795 in the spine's layout with buffers | | synthesis log, `make eco` log |
 | lane size | about 24,000 cells | 26,626 synthesized, 31,283 placed | | sign-off figures |
 | SLVT share | at most 25% of cells | lane 0.3%, tile 9.3% | | `make check-targets` |
-| static IR drop | lane 1.0%, tile 2.0%, 3% per rail | lane 0.33%, tile 0.65% without the lanes' power (1.06% in the flow's analysis with it) | not finished | sign-off |
+| static IR drop | lane 1.0%, tile 2.0%, 3% per rail | lane 0.33%, tile 0.98% with the lanes' power, 1.31% both levels together | sign-off running | sign-off, `make check-targets` |
 | slew, capacitance, fanout | the kit's limits | pass at both levels | pass | sign-off |
 | scan | every chain shifts | lane 8 chains of 866 to 870 flops; tile 7 `clk` chains of 8,519 to 8,523 and the `hclk` chain of 670, no mismatch; 85.23 us a pattern at 100 MHz | not run | `make scan-shift` |
 | coverage | 90% of lines and branches | lane 99.7% / 98.9%, tile 99.8% / 99.5% | | sign-off |
 | mutants | 85% of all, 70% of control | lane 28 of 30 (93.3%), control 17 of 20 (85%); tile 30 of 30 (100%), control 20 of 20 | | sign-off |
-| DRC, LVS | no class of error beyond a stock block's | lane clean, tile clean | LVS clean, DRC not finished | sign-off |
+| DRC, LVS | no class of error beyond a stock block's | lane clean, tile clean | sign-off running | sign-off |
 
 Closed: specification and interface (`doc/`), the review table with its
 tests (DR-1 to DR-46), the protocol models (`make model`), the RTL, the
 testbench and the tile's and lane's own benches, coverage and mutants of
 both levels, synthesis, scan, floorplan, placement, clock trees, routing,
-GDS and views of both levels, the lane's sign-off, the base tile's sign-off checks but `levels`, the ECO revision's scripted
+GDS and views of both levels, the lane's sign-off, the base tile's sign-off, the ECO revision's scripted
 stage with its frozen clock network, one disturbance budget and its own
 equivalence proof, and every other target in the table that is met.
 
 Open, each in `signoff/pending` with its best figure and cause, or below:
-- the lane's sign-off of the GDS that this build of the tile merged, which
-  the tile's `levels` check needs; the lane's run judged an equal layout
-  of an earlier build (`agg_tile*:levels:agg_lane`);
-- the ECO revision's sign-off on this base, started but not finished in
-  this session;
+- the ECO revision's sign-off on this base, running at this commit;
 - the replay rate with 6 lanes: 3.339 with read beats interleaved, 3.241
   with bursts in order, and 3.325 in the check bench, against 3.6
   (`tile_checks_lanes`); 7 and 8 lanes meet it;
 - the tile size, 252,279 placed cells against about 208,000
   (`tile_cells`);
-- no clean-checkout `make signoff` and no clean-clone CI run of this
-  revision.
+- no `make signoff` from a clean checkout of this revision (the runs above
+  were made in the working tree at `69c6504`).
 
 ## Layout
 
