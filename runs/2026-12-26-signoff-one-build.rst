@@ -51,8 +51,11 @@ covered a failing item:
             fail pending/agg_lane: nothing fails under the pending row agg_tile*:levels:agg_lane: remove the row
     SIGNOFF FAIL agg_tile (not signed off): 28 passed; failed: levels
 
-The row was removed and the whole sign-off ran again on the same build,
-beside the project's own checks and the revision's flow:
+``make signoff`` was stopped there, while the own checks and the
+revision's flow had just begun. The row was removed, and the rest of the
+target's steps were run by hand in its order: the tile's whole sign-off
+again on the same build, beside the project's own checks and the
+revision's flow and checks, then the revision's sign-off:
 
 ::
 
@@ -104,3 +107,24 @@ before: 382 of 64,795 spine cells disturbed (limit 1,295), the clock
 network equal to the base's (798 cells, 800 nets, 11,642 sinks), 11,635
 registers and clock gates in both, lanes equal to the base's. Its three
 equivalence proofs passed and the bad case failed.
+
+Its sign-off ran alone after the tile's, from 02:53 to 04:10 UTC:
+
+::
+
+    PASS  frozen       3 of 3 items passed  (clock_tree, logic, outline: 0 changes)
+    PASS  slack        36 of 36 items passed
+            setup/func/SS 0.01069 ns; output_setup/func/SS 0.099494 ns to m_axi_awaddr[23]
+            hold/func/FF 0.010977 ns
+    PASS  sdc          21 of 21 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        8 of 8 items passed, 0 s
+            cells_disturbed 397 (at most 1295)
+    SIGNOFF PASS agg_tile_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The memory port is held at 55% of the period by the revision's own locked
+limits. The goal counts 397 disturbed spine cells where the stage counts
+382; both are under the 1,295 that 2% of the base's 64,795 spine cells
+allow.

@@ -372,3 +372,13 @@ that sign-off judges.
      - 0
      - 0
      - 137,106 die, 9,211 cells
+   * - 2026-12-26
+     - ``2026-12-26-signoff-one-build.rst``
+     - ``agg_tile`` ECO revision on that base
+     - GDS, views, own checks, sign-off PASS (30 checks)
+     - +10.7 ps (memory port outputs +99.5 ps at 55%)
+     - 0
+     - +11.0 ps
+     - 0
+     - 0
+     - 137,106 die

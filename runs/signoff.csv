@@ -41,22 +41,24 @@ agg_tile,synth_cells,40056
 agg_tile,timed_endpoints,52151
 agg_tile,wire_length_um,901436
 agg_tile_eco,bench_cycles,4130
-agg_tile_eco,bench_replay_records_per_cycle,3.319
+agg_tile_eco,bench_replay_in_order_records_per_cycle,3.632
+agg_tile_eco,bench_replay_records_per_cycle,3.708
 agg_tile_eco,bench_resident_pairs_per_cycle,4
 agg_tile_eco,bench_spill_ingress_pairs_per_cycle,4
-agg_tile_eco,bench_spill_random_records_per_cycle,3.997
+agg_tile_eco,bench_spill_random_records_per_cycle,3.98
 agg_tile_eco,bench_spill_sustained_records_per_cycle,4
 agg_tile_eco,bench_spill_window_records_per_cycle,2.904
-agg_tile_eco,cell_area_um2,9156.56
+agg_tile_eco,cell_area_um2,9211.89
+agg_tile_eco,cells_disturbed,397
 agg_tile_eco,core_area_um2,137070
 agg_tile_eco,die_area_um2,137106
 agg_tile_eco,excepted_endpoints,832
 agg_tile_eco,exceptions,6
-agg_tile_eco,hold_slack_ns,0.004286
+agg_tile_eco,hold_slack_ns,0.010977
 agg_tile_eco,max_delays_ns,1
 agg_tile_eco,period_ns,1.111
-agg_tile_eco,power_mw,424.981
-agg_tile_eco,setup_slack_ns,0.020472
-agg_tile_eco,synth_cells,40716
-agg_tile_eco,timed_endpoints,51911
-agg_tile_eco,wire_length_um,916191
+agg_tile_eco,power_mw,428.59
+agg_tile_eco,setup_slack_ns,0.01069
+agg_tile_eco,synth_cells,40056
+agg_tile_eco,timed_endpoints,52151
+agg_tile_eco,wire_length_um,918880

@@ -68,8 +68,11 @@ Verdicts:
   `levels` passed on the lane's report of this build, and all seven goals
   met (replay 3.708, in order 3.632, spill 4.0 in turn and 3.980 at
   random, ingress 4.0, resident 4.0, die 137,106 um2).
-- `agg_tile`, ECO revision: its sign-off on this base was running when this README was
-  written (started 02:53 UTC); its stage and own checks pass as below.
+- `agg_tile`, ECO revision: SIGNOFF PASS, 30 checks, on this base:
+  setup +10.7 ps at SS, hold +11.0 ps at FF, the memory port at 55% of
+  the period (its outputs +99.5 ps at SS), drop 0.98%, 428.6 mW, DRC and
+  LVS clean, the clock network and logic frozen (0 changes), and all
+  eight goals met, 397 disturbed spine cells against 1,295 among them.
 - The project's own checks: the tile's check bench at 7 lanes (all four
   tests), flat timing, latency, floorplan, power sources, gate checks, scan
   shift and the four-state run pass, `make check-targets` passes 4 of 4,
@@ -83,10 +86,10 @@ alone (3.319 against 3.6).
 
 | Target | Specification | Base revision | ECO revision | Source |
 |---|---|---|---|---|
-| clock | 900 MHz at SS, 5% OCV, 33 ps setup and 8 ps hold uncertainty | lane setup +324.6 ps, hold +10.3 ps; tile setup +10.7 ps, hold +11.0 ps | setup +4.0 ps, hold +11.3 ps in the stage's report (sign-off running) | sign-off |
-| memory port budget | 45% of the period (base), 55% (ECO) | met in the base's sign-off (slack, sdc); laid out against 55% | sign-off running; the stage's own report at 55%, clocks propagated: setup +33.1 ps, hold +76.0 ps at SS | sign-off, `make eco` |
+| clock | 900 MHz at SS, 5% OCV, 33 ps setup and 8 ps hold uncertainty | lane setup +324.6 ps, hold +10.3 ps; tile setup +10.7 ps, hold +11.0 ps | setup +10.7 ps, hold +11.0 ps | sign-off |
+| memory port budget | 45% of the period (base), 55% (ECO) | met in the base's sign-off (slack, sdc); laid out against 55% | met in sign-off (slack 36 of 36, sdc 21 of 21; outputs +99.5 ps at SS); the stage's own report at 55%, clocks propagated: setup +33.1 ps, hold +76.0 ps at SS | sign-off, `make eco` |
 | result pins | east edge (base), east third of the south edge (ECO) | east edge | south edge, x 361.744 to 403.504 um, the packer's cells around x 384.4 um | `make eco` log |
-| ECO disturbance | added, removed, resized and moved spine cells together at most 2% of the spine (1,295 of 64,795), lane master unchanged | | 0 added, 0 removed, 91 resized and 291 moved, 382 together (stage log); sign-off's goal running; lanes equal to the base's | `make eco`, sign-off goals, `make check-eco-lane` |
+| ECO disturbance | added, removed, resized and moved spine cells together at most 2% of the spine (1,295 of 64,795), lane master unchanged | | 0 added, 0 removed, 91 resized and 291 moved, 382 together (stage log); 397 in sign-off's goal (at most 1,295); lanes equal to the base's | `make eco`, sign-off goals, `make check-eco-lane` |
 | ECO clock network | no clock cell or net changed, no new register | | equal: 798 cells, 800 nets, 11,642 sinks; 11,635 registers and clock gates in both | `make check-eco-clocks`, `make eco` |
 | ECO equivalence | routed netlist equal to the RTL | | three complete proofs: RTL to synthesized, to base routed, to revision routed; the bad case fails | `make eq-eco`, `make eq-eco-bad` |
 | flat timing, both levels | no negative slack | setup +4.1 ps (func, SS), hold +11.3 ps (func, FF); shift +684.1 ps and +11.3 ps | not run | `make flat-timing` |
@@ -103,30 +106,32 @@ alone (3.319 against 3.6).
 | spine size | about 16,000 cells | 40,063 synthesized, 64,795 in the spine's layout with buffers | | synthesis log, `make eco` log |
 | lane size | about 24,000 cells | 26,626 synthesized, 31,283 placed | | sign-off figures |
 | SLVT share | at most 25% of cells | lane 0.3%, tile 9.3% | | `make check-targets` |
-| static IR drop | lane 1.0%, tile 2.0%, 3% per rail | lane 0.33%, tile 0.98% with the lanes' power, 1.31% both levels together | sign-off running | sign-off, `make check-targets` |
+| static IR drop | lane 1.0%, tile 2.0%, 3% per rail | lane 0.33%, tile 0.98% with the lanes' power, 1.31% both levels together | 0.98% (tile) | sign-off, `make check-targets` |
 | slew, capacitance, fanout | the kit's limits | pass at both levels | pass | sign-off |
 | scan | every chain shifts | lane 8 chains of 866 to 870 flops; tile 7 `clk` chains of 8,519 to 8,523 and the `hclk` chain of 670, no mismatch; 85.23 us a pattern at 100 MHz | not run | `make scan-shift` |
 | coverage | 90% of lines and branches | lane 99.7% / 98.9%, tile 99.8% / 99.5% | | sign-off |
 | mutants | 85% of all, 70% of control | lane 28 of 30 (93.3%), control 17 of 20 (85%); tile 30 of 30 (100%), control 20 of 20 | | sign-off |
-| DRC, LVS | no class of error beyond a stock block's | lane clean, tile clean | sign-off running | sign-off |
+| DRC, LVS | no class of error beyond a stock block's | lane clean, tile clean | clean | sign-off |
 
 Closed: specification and interface (`doc/`), the review table with its
 tests (DR-1 to DR-46), the protocol models (`make model`), the RTL, the
 testbench and the tile's and lane's own benches, coverage and mutants of
 both levels, synthesis, scan, floorplan, placement, clock trees, routing,
-GDS and views of both levels, the lane's sign-off, the base tile's sign-off, the ECO revision's scripted
-stage with its frozen clock network, one disturbance budget and its own
-equivalence proof, and every other target in the table that is met.
+GDS and views of both levels, the sign-off of the lane and of both
+revisions of the tile, the ECO revision's scripted stage with its frozen
+clock network, one disturbance budget and its own equivalence proof, and
+every other target in the table that is met.
 
 Open, each in `signoff/pending` with its best figure and cause, or below:
-- the ECO revision's sign-off on this base, running at this commit;
 - the replay rate with 6 lanes: 3.339 with read beats interleaved, 3.241
   with bursts in order, and 3.325 in the check bench, against 3.6
   (`tile_checks_lanes`); 7 and 8 lanes meet it;
 - the tile size, 252,279 placed cells against about 208,000
   (`tile_cells`);
-- no `make signoff` from a clean checkout of this revision (the runs above
-  were made in the working tree at `69c6504`).
+- no `make signoff` from a clean checkout of this revision: the runs above
+  were made in the working tree at `69c6504`, with `make signoff` stopped
+  after the tile's first sign-off and its remaining steps run by hand in
+  its order.
 
 ## Layout
 
