@@ -125,7 +125,9 @@ every other target in the table that is met.
 Open, each in `signoff/pending` with its best figure and cause, or below:
 - the replay rate with 6 lanes: 3.339 with read beats interleaved, 3.241
   with bursts in order, and 3.325 in the check bench, against 3.6
-  (`tile_checks_lanes`); 7 and 8 lanes meet it;
+  (`tile_checks_lanes`); 7 and 8 lanes meet it. The sign-off verdicts
+  above are of the tile as built, with 7 lanes; a 6-lane build of this RTL
+  would miss the replay rate with reads in order;
 - the tile size, 252,279 placed cells against about 208,000
   (`tile_cells`);
 - no `make signoff` from a clean checkout of this revision: the runs above
