@@ -225,8 +225,8 @@ not ports.
      - Always 3.
    * - ``m_axi_rvalid``, ``m_axi_rready``
      - in, out
-     - ``m_axi_rready`` is low during reset and while stream beats hold
-       the ingress.
+     - ``m_axi_rready`` is low during reset, and for one cycle for each
+       end marker of a lost region that goes ahead of waiting read data.
    * - ``m_axi_rid[7:0]``
      - in
      - Bits 6:4 name the lane that the beat goes to. Bits 3:0 are ignored,
@@ -446,7 +446,8 @@ START written while an earlier START is still pending is ignored. A START
 stays pending until the fabric has seen the core's acknowledge, at most 3
 ``hclk`` cycles after ``s_axis_tready`` rises for it. After a
 START write, STATUS reads BUSY = 1 and DONE = 0 until that query has
-finished, never the state of an earlier query.
+finished, never the state of an earlier query. While ``rst_n`` holds the
+core in reset, STATUS reads 0 instead.
 
 Pair hash
 ---------

@@ -663,9 +663,10 @@ Status snapshot
    until the next snapshot arrives.
 
 On a START write the fabric shows BUSY = 1, DONE = 0 and
-START_DISCARDED = 0 in place of the snapshot's bits until a snapshot that
-was requested after that START's acknowledge arrives. START_DISCARDED is
-kept by the core and cleared when it takes the next START.
+START_DISCARDED = 0 in place of the snapshot's bits, unless the copy reads
+as zero, until a snapshot that was requested after that START's
+acknowledge arrives. START_DISCARDED is kept by the core and cleared when
+it takes the next START.
 
 Nothing else crosses. The resets are released synchronously by the chip
 in their own domains. Scan chains stay within one clock domain and end on

@@ -18,41 +18,30 @@ Seven lanes were chosen at trial synthesis as the count nearest the planned
 
 ## Status
 
-This revision mends four faults of the tile's RTL and two of the ECO
-revision's flow, and lays out the lane and both revisions of the tile again
-(`runs/2026-12-25-read-credits.rst`):
+With seven lanes the tile meets its rates: `spill1` replays 3.708 records
+per cycle with read beats interleaved and 3.632 with each burst returned
+whole and in address order, and the spill run with each lane's partitions
+drawn at random gives 3.98. A read burst takes 16 credits of its lane when
+it is issued, so read data never wait for a lane's queue; the lane's input
+queue has 48 entries in four banks of 12. STATUS and the other read-only
+registers read 0 once the fabric's copy is 32 `hclk` cycles old, as while
+`rst_n` holds the core in reset. The ECO revision's added, removed,
+resized and moved spine cells are held to one budget of 2%, and its
+configuration includes its own locked limits, with the memory port at 55%.
 
-- A read burst now takes 16 credits of its lane when it is issued, so read
-  data never wait for a lane's queue, and the lane's input queue has 48
-  entries in four banks of 12. `spill1` replays 3.708 records per cycle
-  with read beats interleaved and 3.632 with each burst returned whole and
-  in address order (2.08 before).
-- Write grants keep the lanes' turn order across the grant spacing: the
-  spill run with each lane's partitions drawn at random gives 3.98 records
-  per cycle (3.467 before).
-- STATUS and the other read-only registers read 0 once the fabric's copy
-  is 32 `hclk` cycles old, as while `rst_n` holds the core in reset.
-- PAIRS_IN and OUT_OF_BLOCK count pairs at the port handshake.
-- The revision's timing report times propagated clocks, and its added,
-  removed, resized and moved spine cells are held to one budget of 2%, in
-  the stage and in its sign-off goals. Its configuration includes its own
-  locked limits, with the memory port at 55%.
-
-The tile's check bench (`tests/tile`, `make tile-checks`) has a test for
-each of the four RTL faults; each failed on the RTL of `d4296cc` and passes
-now. The lane has a second bench at its own ports (`tests/lane`), which its
-sign-off runs beside the tile's bench.
+The tile's check bench (`tests/tile`, `make tile-checks`) tests replay
+with reads in order, spill with random partitions, STATUS during a core
+reset and PAIRS_IN during an ingress stall. The lane has a second bench at
+its own ports (`tests/lane`), which its sign-off runs beside the tile's
+bench.
 
 The figures below come from one build of the design files of commit
 `69c6504` (RTL, constraints and flow as in `9e67b1c`), made in the working
 tree from 23:43 UTC on 2026-12-25 with signoff 1.6d on 15 cores, and from
 the whole sign-off of each level on that build, with `--record`
-(`runs/2026-12-26-signoff-one-build.rst`). The lane and the tile were laid
-out again from their floorplan and synthesis stages, and the layouts are
-equal to the earlier build's (the lane's DEF, netlists and views by
-SHA-256, the tile's slack after every stage). `runs/signoff.csv` holds the
+(`runs/2026-12-26-signoff-one-build.rst`). `runs/signoff.csv` holds the
 figures of these runs. CI's run of `.ci/run` on a clean checkout of
-`69c6504` passed in 26 min; no `make signoff` was run from a clean
+`0fd0dc0` passed in 23 min; no `make signoff` was run from a clean
 checkout.
 
 Verdicts:
