@@ -127,4 +127,7 @@ Its sign-off ran alone after the tile's, from 02:53 to 04:10 UTC:
 The memory port is held at 55% of the period by the revision's own locked
 limits. The goal counts 397 disturbed spine cells where the stage counts
 382; both are under the 1,295 that 2% of the base's 64,795 spine cells
-allow.
+allow. The stage counts a resized cell that also moved once, as resized,
+and the goal counts it in both classes: a comparison of the base's and the
+revision's final DEF of this build finds 91 resized spine cells, 15 of
+them also moved, and 291 moved alone.

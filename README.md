@@ -78,7 +78,7 @@ alone (3.319 against 3.6).
 | clock | 900 MHz at SS, 5% OCV, 33 ps setup and 8 ps hold uncertainty | lane setup +324.6 ps, hold +10.3 ps; tile setup +10.7 ps, hold +11.0 ps | setup +10.7 ps, hold +11.0 ps | sign-off |
 | memory port budget | 45% of the period (base), 55% (ECO) | met in the base's sign-off (slack, sdc); laid out against 55% | met in sign-off (slack 36 of 36, sdc 21 of 21; outputs +99.5 ps at SS); the stage's own report at 55%, clocks propagated: setup +33.1 ps, hold +76.0 ps at SS | sign-off, `make eco` |
 | result pins | east edge (base), east third of the south edge (ECO) | east edge | south edge, x 361.744 to 403.504 um, the packer's cells around x 384.4 um | `make eco` log |
-| ECO disturbance | added, removed, resized and moved spine cells together at most 2% of the spine (1,295 of 64,795), lane master unchanged | | 0 added, 0 removed, 91 resized and 291 moved, 382 together (stage log); 397 in sign-off's goal (at most 1,295); lanes equal to the base's | `make eco`, sign-off goals, `make check-eco-lane` |
+| ECO disturbance | added, removed, resized and moved spine cells together at most 2% of the spine (1,295 of 64,795), lane master unchanged | | 0 added, 0 removed, 91 resized and 291 moved, 382 together (stage log); 397 in sign-off's goal (at most 1,295), which counts the 15 resized cells that also moved in both classes; lanes equal to the base's | `make eco`, sign-off goals, `make check-eco-lane` |
 | ECO clock network | no clock cell or net changed, no new register | | equal: 798 cells, 800 nets, 11,642 sinks; 11,635 registers and clock gates in both | `make check-eco-clocks`, `make eco` |
 | ECO equivalence | routed netlist equal to the RTL | | three complete proofs: RTL to synthesized, to base routed, to revision routed; the bad case fails | `make eq-eco`, `make eq-eco-bad` |
 | flat timing, both levels | no negative slack | setup +4.1 ps (func, SS), hold +11.3 ps (func, FF); shift +684.1 ps and +11.3 ps | not run | `make flat-timing` |
@@ -116,7 +116,10 @@ Open, each in `signoff/pending` with its best figure and cause, or below:
   with bursts in order, and 3.325 in the check bench, against 3.6
   (`tile_checks_lanes`); 7 and 8 lanes meet it. The sign-off verdicts
   above are of the tile as built, with 7 lanes; a 6-lane build of this RTL
-  would miss the replay rate with reads in order;
+  would miss the replay rate with reads in order. The cause is a memory
+  round trip at each of a lane's region boundaries, since a lane has one
+  region's reads outstanding; more credits do not change the figure
+  (`scripts/replay_bound_probe.sh`, `runs/2026-12-26-six-lane-replay-bound.rst`);
 - the tile size, 252,279 placed cells against about 208,000
   (`tile_cells`);
 - no `make signoff` from a clean checkout of this revision: the runs above
