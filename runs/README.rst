@@ -382,3 +382,33 @@ that sign-off judges.
      - 0
      - 0
      - 137,106 die
+   * - 2026-12-26
+     - ``2026-12-26-clean-checkout-signoff.rst``
+     - ``agg_lane`` from a clean checkout, final DEF equal to the last
+     - GDS, views, sign-off PASS (27 checks, ``lock`` not applicable)
+     - +324.6 ps
+     - 0
+     - +10.3 ps
+     - 0
+     - 0
+     - 11,649 die, 4,781 cells
+   * - 2026-12-26
+     - ``2026-12-26-clean-checkout-signoff.rst``
+     - ``agg_tile`` from a clean checkout, final DEF equal to the last
+     - GDS, views, sign-off PASS (28 checks, ``lock`` not applicable), own checks
+     - +10.7 ps
+     - 0
+     - +11.0 ps
+     - 0
+     - 0
+     - 137,106 die, 9,211 cells
+   * - 2026-12-26
+     - ``2026-12-26-clean-checkout-signoff.rst``
+     - ``agg_tile`` ECO revision from a clean checkout, final DEF equal to the last
+     - GDS, views, own checks, sign-off PASS (29 checks, ``lock`` not applicable)
+     - +10.7 ps (memory port outputs +99.5 ps at 55%)
+     - 0
+     - +11.0 ps
+     - 0
+     - 0
+     - 137,106 die

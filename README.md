@@ -35,30 +35,35 @@ reset and PAIRS_IN during an ingress stall. The lane has a second bench at
 its own ports (`tests/lane`), which its sign-off runs beside the tile's
 bench.
 
-The figures below come from one build of the design files of commit
-`69c6504` (RTL, constraints and flow as in `9e67b1c`), made in the working
-tree from 23:43 UTC on 2026-12-25 with signoff 1.6d on 15 cores, and from
-the whole sign-off of each level on that build, with `--record`
-(`runs/2026-12-26-signoff-one-build.rst`). `runs/signoff.csv` holds the
-figures of these runs. CI's run of `.ci/run` on a clean checkout of
-`0fd0dc0` passed in 23 min; no `make signoff` was run from a clean
-checkout.
+The figures below come from `make signoff SIGNOFF_RUN_FLAGS=--record` in a
+clean checkout of commit `dac2aed` (design files as in `69c6504`; RTL,
+constraints and flow as in `9e67b1c`), run from 05:07 to 09:44 UTC on
+2026-12-26 with signoff 1.6d on 15 cores
+(`runs/2026-12-26-clean-checkout-signoff.rst`). Its layouts equal those of
+the earlier working-tree build by SHA-256 of each level's final DEF, and
+every figure it wrote to `runs/signoff.csv` equals the committed one. The
+checkout had no locked limits beside it, so each sign-off reported `lock`
+as not applicable, as in CI; `signoff lock` in the working tree at
+`dac2aed` gave LOCK PASS. The commits since `dac2aed` change
+documentation, run records, a probe script and a pending row's reason,
+not the design files. CI's run of `.ci/run` on a clean checkout of
+`0fd0dc0` passed in 23 min.
 
 Verdicts:
 
-- `agg_lane`: SIGNOFF PASS, 28 checks: setup +324.6 ps at SS, hold +10.3
-  ps at FF, drop 0.33%, 57.3 mW, DRC and LVS clean, coverage 99.7% of
+- `agg_lane`: SIGNOFF PASS, 27 checks passed (`lock` not applicable):
+  setup +324.6 ps at SS, hold +10.3 ps at FF, drop 0.33%, 57.3 mW, DRC and LVS clean, coverage 99.7% of
   lines and 98.9% of branches, mutants 28 of 30 (93.3%) and 17 of 20 in
   control (85%).
-- `agg_tile`, base revision: SIGNOFF PASS, 29 checks: setup +10.7 ps at
-  SS, hold +11.0 ps at FF, drop 0.98% with the lanes' power (1.31% for
+- `agg_tile`, base revision: SIGNOFF PASS, 28 checks passed (`lock` not
+  applicable): setup +10.7 ps at SS, hold +11.0 ps at FF, drop 0.98% with the lanes' power (1.31% for
   both levels together), 428.6 mW, DRC and LVS clean, coverage 99.8% of
   lines and 99.5% of branches, mutants 30 of 30 and 20 of 20 in control,
   `levels` passed on the lane's report of this build, and all seven goals
   met (replay 3.708, in order 3.632, spill 4.0 in turn and 3.980 at
   random, ingress 4.0, resident 4.0, die 137,106 um2).
-- `agg_tile`, ECO revision: SIGNOFF PASS, 30 checks, on this base:
-  setup +10.7 ps at SS, hold +11.0 ps at FF, the memory port at 55% of
+- `agg_tile`, ECO revision: SIGNOFF PASS, 29 checks passed (`lock` not
+  applicable), on this base: setup +10.7 ps at SS, hold +11.0 ps at FF, the memory port at 55% of
   the period (its outputs +99.5 ps at SS), drop 0.98%, 428.6 mW, DRC and
   LVS clean, the clock network and logic frozen (0 changes), and all
   eight goals met, 397 disturbed spine cells against 1,295 among them.
@@ -121,11 +126,7 @@ Open, each in `signoff/pending` with its best figure and cause, or below:
   region's reads outstanding; more credits do not change the figure
   (`scripts/replay_bound_probe.sh`, `runs/2026-12-26-six-lane-replay-bound.rst`);
 - the tile size, 252,279 placed cells against about 208,000
-  (`tile_cells`);
-- no `make signoff` from a clean checkout of this revision: the runs above
-  were made in the working tree at `69c6504`, with `make signoff` stopped
-  after the tile's first sign-off and its remaining steps run by hand in
-  its order.
+  (`tile_cells`).
 
 ## Layout
 
@@ -169,7 +170,8 @@ the whole sign-off on each and the project's own checks, then builds the ECO
 revision from the base's routed tile (`make eco`, `make views-eco`) and runs
 its sign-off and its own checks. The lane's sign-off runs beside the tile's
 flow, and the base's own checks beside the revision's flow and checks, with
-one whole sign-off at a time. In that order it took 5 h 54 min on 15 cores in the release run of
-`e697e67`.
+one whole sign-off at a time. In that order it took 4 h 37 min on 15 cores
+from a clean checkout of `dac2aed`, and failed only on the listed 6-lane
+miss of `make tile-checks-lanes`.
 `make signoff-eco` runs the ECO revision's sign-off alone. The hand-off
 views of both revisions are listed in `doc/integration.rst`.
