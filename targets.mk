@@ -144,11 +144,21 @@ bench-lanes:
 	    echo "$$test, $(BENCH_LANES) lanes:"; grep -E "^FIGURE|lanes replaying|error" $(BENCH_DIR)/run_$$test.log | head -20; \
 	done; exit $$status
 
-# the tile's own check bench: replay with reads in order, spill with random partitions, STATUS during rst_n and
-# PAIRS_IN during an ingress stall; at the product's 7 lanes, and at 6 and 8
-.PHONY: tile-checks tile-checks-lanes
+# the tile's own check bench: replay with reads in order, spill with random partitions, STATUS during rst_n,
+# PAIRS_IN during an ingress stall and results held back through a drain; at the product's 7 lanes, and at 6 and 8.
+# The failing case starts the first column's lane count valid at 1 out of reset, which returns one row credit too
+# many to the drain
+.PHONY: tile-checks tile-checks-bad tile-checks-lanes
 tile-checks:
 	tests/tile/run_tile_checks.sh --lanes 7 --out $(BUILD)/tile_checks
+
+tile-checks-bad:
+	rm -rf $(BUILD)/tile_checks_bad_rtl
+	mkdir -p $(BUILD)/tile_checks_bad_rtl
+	cp -r rtl $(BUILD)/tile_checks_bad_rtl/
+	patch -s -d $(BUILD)/tile_checks_bad_rtl -p1 < tests/cases/column_lane_valid_reset.patch
+	@if tests/tile/run_tile_checks.sh --lanes 7 --rtl $(BUILD)/tile_checks_bad_rtl/rtl --out $(BUILD)/tile_checks_bad \
+	    results_stall; then echo "error: the check bench passed a lane count valid out of reset"; exit 1; fi
 
 tile-checks-lanes:
 	@status=0; for lanes in 6 8; do \

@@ -20,7 +20,7 @@ while [ $# -gt 0 ]; do
     esac
 done
 if [ ${#tests[@]} -eq 0 ]; then
-    tests=(replay_in_order spill_random status_reset pairs_stall)
+    tests=(replay_in_order spill_random status_reset pairs_stall results_stall)
 fi
 case "$lanes" in
     6|7|8) ;;

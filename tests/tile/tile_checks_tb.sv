@@ -959,6 +959,54 @@ module tile_checks_tb;
     figure_count("pairs_stall_final_out_of_block", final_out_of_block);
   endtask
 
+  // results held back through a whole drain: every group of the block has a
+  // count, and TREADY stays low from the first result beat for STALL_CYCLES,
+  // so the packer stops and the drain fills the row queue to its credits;
+  // the results must then come out whole and in order
+
+  localparam int STALL_CYCLES = 400;
+
+  task automatic test_results_stall();
+    logic [15:0] base = 16'h2d5a;
+    longint first_valid_cycle = -1;
+    longint valid_low = 0;
+    int empty_slots = 0;
+
+    ref_model::fresh_clear();
+    ref_model::build_begin();
+    for (int g = 0; g < 256; g++) begin
+      int pairs = 1 + ref_model::rand_below(3);
+      for (int k = 0; k < pairs; k++)
+        ref_model::build_pair(ref_model::fresh_pair(group_of(base, g), ref_model::rand_below(LANES)));
+    end
+    ref_model::build_end();
+    ref_model::model_query(base, 0, 6);
+    for (int g = 0; g < GROUP_SLOTS; g++) if (ref_model::model_count[g] == 0) empty_slots++;
+    if (ref_model::model_overflow != '0 || empty_slots != 0)
+      fail($sformatf("bench: the model overflows a lane or leaves %0d group slots empty", empty_slots));
+
+    results.ready_percent = 0;
+    start_query(0, base, 28'h0050_000, 6);
+    while (first_valid_cycle < 0 && cycle < 40000) begin
+      @(posedge clk);
+      if (m_axis_tvalid === 1'b1) first_valid_cycle = cycle;
+    end
+    if (first_valid_cycle < 0) fail("no result beat offered within 40,000 cycles");
+    for (int i = 0; i < STALL_CYCLES; i++) begin
+      @(posedge clk);
+      if (m_axis_tready !== 1'b0) fail("bench: TREADY rose in the stall");
+      if (m_axis_tvalid !== 1'b1) valid_low++;
+    end
+    results.ready_percent = 100;
+
+    figure_count("results_stall_first_beat_cycle", first_valid_cycle);
+    figure_count("results_stall_cycles", STALL_CYCLES);
+    figure_count("results_stall_tvalid_low_cycles", valid_low);
+    if (valid_low != 0) fail($sformatf("TVALID fell for %0d cycles while TREADY was low", valid_low));
+
+    finish_query("results_stall", 100000);
+  endtask
+
   // run
 
   function automatic longint unsigned text_hash(string s);
@@ -1013,6 +1061,7 @@ module tile_checks_tb;
         "spill_random":    test_spill_random();
         "status_reset":    test_status_reset();
         "pairs_stall":     test_pairs_stall();
+        "results_stall":   test_results_stall();
         default:           fail($sformatf("unknown test '%s'", test_name));
       endcase
 
