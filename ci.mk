@@ -11,7 +11,7 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-layout ci-early
 
-ci: ci-function tile-checks tile-checks-bad ci-layout ci-early check-floorplan check-floorplan-bad
+ci: ci-function tile-checks tile-checks-bad check-short-edge-rule ci-layout ci-early check-floorplan check-floorplan-bad
 
 ci-function:
 	$(SIGNOFF) run signoff/agg_lane.toml --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_lane_function
@@ -28,7 +28,7 @@ ci-early: ci-layout
 # Every step runs, and the target fails if any of them failed. One whole sign-off runs at a time: the lane's runs
 # beside the tile's flow, and the own checks of both revisions run side by side between the tile's sign-off and the
 # revision's, each group writing its log under $(BUILD)/logs.
-SIGNOFF_OWN_CHECKS := tile-checks tile-checks-bad tile-checks-lanes flat-timing check-targets check-targets-bad check-latency check-latency-bad \
+SIGNOFF_OWN_CHECKS := tile-checks tile-checks-bad check-short-edge-rule tile-checks-lanes flat-timing check-targets check-targets-bad check-latency check-latency-bad \
     check-floorplan check-floorplan-bad check-power-sources check-power-sources-bad gate-checks gate-checks-bad \
     scan-shift scan-shift-bad four-state
 ECO_OWN_CHECKS := check-eco-clocks check-eco-clocks-bad check-eco-lane eq-eco eq-eco-bad

@@ -164,3 +164,9 @@ tile-checks-lanes:
 	@status=0; for lanes in 6 8; do \
 	    tests/tile/run_tile_checks.sh --lanes $$lanes --out $(BUILD)/tile_checks || status=1; \
 	done; exit $$status
+
+# the own metal spacing rule that sign-off runs beside the flow's deck, on two small layouts: a 14 nm gap between a
+# line end and a longer M3 edge is marked, and the same shapes 18 nm apart are not
+.PHONY: check-short-edge-rule
+check-short-edge-rule:
+	scripts/check_short_edge_rule.sh $(TARGETS)/short_edge_rule

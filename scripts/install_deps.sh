@@ -11,6 +11,8 @@ check-tools:
 	@for tool in $(SYNTH) $(PNR) $(SIMULATOR) $(EQUIVALENCE); do command -v $$tool > /dev/null || { echo "missing: $$tool"; exit 1; }; done
 MAKE
 
+python3 -c "import klayout.db" 2> /dev/null || missing+=("python3 module klayout")
+
 if [ ${#missing[@]} -gt 0 ]; then
     echo "missing tools: ${missing[*]}" >&2
     exit 1

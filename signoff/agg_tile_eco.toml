@@ -8,6 +8,11 @@ synth = "build/agg_tile/1_synth.v"
 def = "build/agg_tile_eco/final.def"
 gds = "build/agg_tile_eco/final.gds"
 
+# the flow's deck reports no gap under 18 nm on M1 to M3 that ends at an edge under 36 nm (its S.1 leaves such
+# gaps out, and its S.2 those that touch a longer edge); this own rule reports them
+[decks]
+own = ["rules/short_edge_space.drc"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/eco/agg_tile_eco_func.sdc"]
