@@ -80,6 +80,10 @@ $$(BUILD)/$(1)/1_synth.v: $$(BUILD)/$(1)/stamps/1_synth
 	@scripts/vt_share.sh $$@
 endef
 
+# the lists of shapes past the outline beside the hardened blocks' abstracts that a design reads, which its detailed
+# routing takes as obstructions: $(call macro_outside,NAME)
+macro_outside = $(wildcard $(patsubst %.lef,%_outside.txt,$(filter $(BUILD)/%,$($(1)_MACRO_LEFS))))
+
 # layout stages of a hardened block: $(call layout_rules,NAME)
 define layout_rules
 $(1)_DESIGN_FILES = $$(wildcard flow/$(1)/*.tcl) $$(wildcard constraints/$(1)_*.sdc) $$(LAYOUT_BASE) $$(HOOKS)
@@ -132,7 +136,7 @@ $$($(1)_B)/5_1_grt.odb: $$($(1)_B)/stamps/5_1_grt
 	@cat $$($(1)_B)/reports/5_1_grt.rpt
 
 $$($(1)_B)/stamps/5_route: $$($(1)_B)/5_1_grt.odb FORCE
-	@scripts/stamp.sh $$@ "" $$< $$($(1)_DESIGN_FILES) flow/lib/detail_route.tcl
+	@scripts/stamp.sh $$@ "" $$< $$($(1)_DESIGN_FILES) flow/lib/detail_route.tcl $$(call macro_outside,$(1))
 
 $$($(1)_B)/5_route.odb: $$($(1)_B)/stamps/5_route
 	@echo "detailed route of $(1)"
@@ -144,7 +148,7 @@ $$($(1)_B)/5_route.def $$($(1)_B)/5_route.spef: $$($(1)_B)/5_route.odb
 
 # last repairs on the routed layout, fill, and the final database, DEF, netlist and parasitics
 $$($(1)_B)/stamps/6_final: $$($(1)_B)/5_route.odb FORCE
-	@scripts/stamp.sh $$@ "" $$< $$($(1)_DESIGN_FILES) flow/lib/final.tcl
+	@scripts/stamp.sh $$@ "" $$< $$($(1)_DESIGN_FILES) flow/lib/final.tcl $$(call macro_outside,$(1))
 
 $$($(1)_B)/6_final.odb: $$($(1)_B)/stamps/6_final
 	@echo "eco and fill of $(1)"
@@ -182,9 +186,10 @@ $$($(1)_B)/sdc_check.log: $$($(1)_B)/stamps/sdc_check
 	@rm -f $$@.mode
 	@mv -f $$@.new $$@
 
-# abstract, timing views, netlist, parasitics and constraints of the final layout, one corner a session
-$$($(1)_B)/stamps/views: $$($(1)_B)/6_final.odb FORCE
-	@scripts/stamp.sh $$@ "$$($(1)_ABSTRACT_SUPPLY_PIECE_UM)" $$< $$($(1)_B)/final.spef \
+# abstract, timing views, netlist, parasitics and constraints of the final layout, one corner a session; the
+# abstract is clipped to the outline, and the layout's own shapes past it are listed beside it
+$$($(1)_B)/stamps/views: $$($(1)_B)/6_final.odb $$($(1)_B)/final.gds FORCE
+	@scripts/stamp.sh $$@ "$$($(1)_ABSTRACT_SUPPLY_PIECE_UM)" $$< $$($(1)_B)/final.spef $$($(1)_B)/final.gds \
 	    $$(wildcard constraints/$(1)_*.sdc) flow/lib/views.tcl flow/lib/common.tcl flow/lib/clip_abstract.py
 
 $$($(1)_B)/views/$(1)_%.lib: $$($(1)_B)/stamps/views
@@ -192,11 +197,13 @@ $$($(1)_B)/views/$(1)_%.lib: $$($(1)_B)/stamps/views
 	$$(call design_env,$(1)) VIEW_STAGE=6_final VIEW_SPEF=final.spef VIEW_CORNER=$$* \
 	$$(call run_layout,flow/lib/views.tcl,$$($(1)_B)/logs/views_$$*.log)
 	@if [ $$* = slow ]; then \
-	    python3 flow/lib/clip_abstract.py --lef $$($(1)_B)/views/$(1).lef \
-	        --supply-piece $$(or $$($(1)_ABSTRACT_SUPPLY_PIECE_UM),0) --out $$($(1)_B)/views/$(1).lef; \
+	    python3 flow/lib/clip_abstract.py --lef $$($(1)_B)/views/$(1).lef --gds $$($(1)_B)/final.gds \
+	        --outside $$($(1)_B)/views/$(1)_outside.txt --supply-piece $$(or $$($(1)_ABSTRACT_SUPPLY_PIECE_UM),0) \
+	        --out $$($(1)_B)/views/$(1).lef; \
 	fi
 
-$$($(1)_B)/views/$(1).lef $$($(1)_B)/views/$(1).v $$($(1)_B)/views/$(1).sdc: $$($(1)_B)/views/$(1)_slow.lib
+$$($(1)_B)/views/$(1).lef $$($(1)_B)/views/$(1).v $$($(1)_B)/views/$(1).sdc $$($(1)_B)/views/$(1)_outside.txt: \
+    $$($(1)_B)/views/$(1)_slow.lib
 
 # clock arrival at the port registers against all registers
 $$($(1)_B)/reports/port_clocks.rpt: $$($(1)_B)/6_final.odb flow/lib/port_clocks.tcl

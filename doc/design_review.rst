@@ -313,9 +313,12 @@ covered by the floorplan check and by the run records in ``runs/``.
        copy instead of the view it hands off.
      - medium
      - The views step clips every abstract to its outline as it writes
-       it, and the tile and its sign-off read the lane's own abstract.
-     - The tile's routes and sign-off on the lane's views, and the clip
-       count in the views log.
+       it and lists the layout's own shapes past the outline beside it;
+       the tile and its sign-off read the lane's own abstract, and the
+       tile's detailed routing takes the list as obstructions.
+     - The tile's routes and sign-off on the lane's views, the clip and
+       added-shape counts in the views log, and the own spacing rule at
+       short edges in sign-off's DRC.
    * - DR-27
      - The lane's abstract split each supply strap into 29 pieces of equal
        length, whose joints drifted across the tile's 5.4 um M6 pitch. The

@@ -12,7 +12,7 @@ ECO_FILES = $(wildcard flow/agg_tile_eco/*.tcl) $(wildcard constraints/eco/*.sdc
 # the revision starts from the base's routed tile
 $(ECO)/stamps/6_final: $(TILE)/6_final.odb $(TILE)/final.spef FORCE
 	@scripts/stamp.sh $@ "" $(TILE)/6_final.odb $(TILE)/final.spef $(ECO_FILES) $(KIT_FILES) \
-	    $(agg_tile_MACRO_LEFS) $(agg_tile_MACRO_LIBS) $(agg_tile_MACRO_FAST_LIBS)
+	    $(agg_tile_MACRO_LEFS) $(agg_tile_MACRO_LIBS) $(agg_tile_MACRO_FAST_LIBS) $(call macro_outside,agg_tile)
 
 $(ECO)/6_final.odb: $(ECO)/stamps/6_final
 	@mkdir -p $(ECO)/logs

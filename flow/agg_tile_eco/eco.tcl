@@ -178,8 +178,10 @@ proc reroute_changed {old_nets extra_nets} {
         }
     }
     global_route -end_incremental
+    set outside [add_outside_obstructions]
     detailed_route -output_drc $::reports/6_final_drc.rpt -bottom_routing_layer $::min_routing_layer \
         -top_routing_layer $::max_routing_layer -verbose 1
+    remove_outside_obstructions $outside
 }
 
 proc extract_and_read {file} {

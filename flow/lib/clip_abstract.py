@@ -8,6 +8,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", required=True)
     parser.add_argument("--supply-piece", type=float, default=0.0)
+    parser.add_argument("--gds", help="the block's layout, read for its routing shapes past the outline")
+    parser.add_argument("--outside", help="the list of those shapes that is written, for the parent's router")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -49,6 +51,54 @@ def main():
     with open(args.out, "w") as out:
         out.write(text)
     print(f"wrote {args.out}: {clipped} obstructions clipped to {width:g} x {height:g} um")
+    if args.gds or args.outside:
+        if not (args.gds and args.outside):
+            sys.exit("error: --gds and --outside go together")
+        shapes = outside_shapes(args.gds, text, width, height)
+        with open(args.outside, "w") as out:
+            out.write(f"# {len(shapes)} shapes of the layout past its outline of {width:g} x {height:g} um, from V2 up,\n"
+                      "# in um from the block's origin, written by flow/lib/clip_abstract.py: LAYER X0 Y0 X1 Y1\n")
+            out.writelines(f"{layer} {x0:.3f} {y0:.3f} {x1:.3f} {y1:.3f}\n" for layer, x0, y0, x1, y1 in shapes)
+        print(f"wrote {args.outside}: {len(shapes)} shapes past the outline")
+
+
+# Clipped to the outline, the abstract leaves out what the layout draws past it: the supply via stacks on the rail
+# along the block's edge stand half outside it (17 nm of M3 on the lane), and a parent's router, not told of them,
+# put a via's M3 end 14 nm from one. Those shapes, from V2 up, are listed beside the abstract, and the parent's
+# detailed routing takes them as obstructions. M1, V1 and M2 are left out: they carry the row rail, which the
+# parent's row along that edge shares.
+GDS_LAYERS = {"V2": (25, 0), "M3": (30, 0), "V3": (35, 0), "M4": (40, 0), "V4": (45, 0), "M5": (50, 0),
+              "V5": (55, 0), "M6": (60, 0), "V6": (65, 0), "M7": (70, 0), "V7": (75, 0), "M8": (80, 0),
+              "V8": (85, 0), "M9": (90, 0)}
+
+
+def outside_shapes(gds, text, width, height):
+    import klayout.db as db
+
+    macro = re.search(r"^MACRO\s+(\S+)", text, re.MULTILINE)
+    if not macro:
+        sys.exit("error: no MACRO in the abstract")
+    layout = db.Layout()
+    layout.read(gds)
+    cell = layout.cell(macro.group(1))
+    if cell is None:
+        sys.exit(f"error: no cell {macro.group(1)} in {gds}")
+    dbu = layout.dbu
+    outline = db.Region(db.Box(0, 0, round(width / dbu), round(height / dbu)))
+    shapes = []
+    for name, (number, datatype) in GDS_LAYERS.items():
+        index = layout.find_layer(number, datatype)
+        if index is None:
+            continue
+        outside = (db.Region(cell.begin_shapes_rec(index)) - outline).merged()
+        if outside.is_empty():
+            continue
+        for box in outside.decompose_trapezoids_to_region(db.Polygon.TD_simple).each():
+            b = box.bbox().to_dtype(dbu)
+            if not box.is_box():
+                sys.exit(f"error: a shape outside the outline on {name} is not rectilinear: {box}")
+            shapes.append((name, b.left, b.bottom, b.right, b.top))
+    return shapes
 
 
 # The drop analysis draws a block's current at the centre of each of its supply pin shapes. A strap given as one shape

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] helpers.tcl]
 set ::clock_tree_built 1
 load_stage 5_1_grt
 flow_hook detail_route
+set outside [add_outside_obstructions]
 
 detailed_route -output_drc $reports/5_route_drc.rpt -bottom_routing_layer $min_routing_layer \
     -top_routing_layer $max_routing_layer -verbose 1
@@ -24,6 +25,7 @@ for {set round 1} {$round <= 2} {incr round} {
     detailed_route -output_drc $reports/5_route_drc.rpt -bottom_routing_layer $min_routing_layer \
         -top_routing_layer $max_routing_layer -verbose 1 -or_seed $round
 }
+remove_outside_obstructions $outside
 set antennas [check_antennas -report_file $reports/5_route_antenna.rpt]
 puts "antenna violations: $antennas"
 

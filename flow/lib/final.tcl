@@ -25,8 +25,10 @@ if {[lindex $before 0] < $eco_setup_margin || [lindex $before 1] < $eco_hold_mar
         }
     }
     global_route -end_incremental
+    set outside [add_outside_obstructions]
     detailed_route -output_drc $reports/6_final_drc.rpt -bottom_routing_layer $min_routing_layer \
         -top_routing_layer $max_routing_layer -verbose 1
+    remove_outside_obstructions $outside
 }
 
 # fill, with plain fillers alone: decaps placed after routing can break spacing to the wires

@@ -360,3 +360,54 @@ proc marker_nets {report} {
     }
     return [lsort -unique $nets]
 }
+
+# The shapes that a hardened block draws past its outline (the supply via stacks on the rail along its edge), listed
+# beside its abstract by flow/lib/clip_abstract.py, as routing obstructions around each of its instances, for the
+# detailed router to keep its spacing to. The abstract is clipped to the outline, and the list is read at detailed
+# routing only, where no other step sees it. A block built in this flow must have its list. Returns the obstructions.
+proc add_outside_obstructions {} {
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set build [file dirname [file normalize $::env(RESULTS)]]
+    set made {}
+    foreach lef [flow_setting MACRO_LEFS] {
+        set list [file rootname $lef]_outside.txt
+        if {![file exists $list]} {
+            fail_if [string match "$build/*" [file normalize $lef]] "no list of shapes past the outline beside $lef"
+            continue
+        }
+        set master [file rootname [file tail $lef]]
+        set shapes {}
+        set channel [open $list]
+        foreach line [split [read $channel] "\n"] {
+            if {[regexp {^\s*(#|$)} $line]} {
+                continue
+            }
+            if {[llength $line] != 5 || [set layer [$tech findLayer [lindex $line 0]]] eq "NULL"} {
+                close $channel
+                error "unreadable line in $list: $line"
+            }
+            lappend shapes [list $layer {*}[lmap value [lrange $line 1 4] { ord::microns_to_dbu $value }]]
+        }
+        close $channel
+        set instances [instances_of $master]
+        foreach inst $instances {
+            set transform [$inst getTransform]
+            foreach shape $shapes {
+                lassign $shape layer x0 y0 x1 y1
+                set rect [odb::Rect]
+                $rect init $x0 $y0 $x1 $y1
+                $transform apply $rect
+                lappend made [odb::dbObstruction_create $block $layer [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+            }
+        }
+        puts "routing: [llength $shapes] shapes past the outline of $master, around [llength $instances] instances"
+    }
+    return $made
+}
+
+proc remove_outside_obstructions {obstructions} {
+    foreach obstruction $obstructions {
+        odb::dbObstruction_destroy $obstruction
+    }
+}
