@@ -82,7 +82,7 @@ endef
 
 # the lists of shapes past the outline beside the hardened blocks' abstracts that a design reads, which its detailed
 # routing takes as obstructions: $(call macro_outside,NAME)
-macro_outside = $(wildcard $(patsubst %.lef,%_outside.txt,$(filter $(BUILD)/%,$($(1)_MACRO_LEFS))))
+macro_outside = $(patsubst %.lef,%_outside.txt,$(filter $(BUILD)/%,$($(1)_MACRO_LEFS)))
 
 # layout stages of a hardened block: $(call layout_rules,NAME)
 define layout_rules
@@ -135,7 +135,7 @@ $$($(1)_B)/5_1_grt.odb: $$($(1)_B)/stamps/5_1_grt
 	@scripts/check_log.sh $$($(1)_B)/logs/5_1_grt.log '$$(SDC_WARNING_PATTERN)'
 	@cat $$($(1)_B)/reports/5_1_grt.rpt
 
-$$($(1)_B)/stamps/5_route: $$($(1)_B)/5_1_grt.odb FORCE
+$$($(1)_B)/stamps/5_route: $$($(1)_B)/5_1_grt.odb $$(call macro_outside,$(1)) FORCE
 	@scripts/stamp.sh $$@ "" $$< $$($(1)_DESIGN_FILES) flow/lib/detail_route.tcl $$(call macro_outside,$(1))
 
 $$($(1)_B)/5_route.odb: $$($(1)_B)/stamps/5_route
@@ -147,7 +147,7 @@ $$($(1)_B)/5_route.odb: $$($(1)_B)/stamps/5_route
 $$($(1)_B)/5_route.def $$($(1)_B)/5_route.spef: $$($(1)_B)/5_route.odb
 
 # last repairs on the routed layout, fill, and the final database, DEF, netlist and parasitics
-$$($(1)_B)/stamps/6_final: $$($(1)_B)/5_route.odb FORCE
+$$($(1)_B)/stamps/6_final: $$($(1)_B)/5_route.odb $$(call macro_outside,$(1)) FORCE
 	@scripts/stamp.sh $$@ "" $$< $$($(1)_DESIGN_FILES) flow/lib/final.tcl $$(call macro_outside,$(1))
 
 $$($(1)_B)/6_final.odb: $$($(1)_B)/stamps/6_final

@@ -189,17 +189,16 @@ pins or rails. The abstract writer bloats each occupied layer's obstruction
 by its spacing, 23 nm past the outline on M3 to M5, and that covers the
 way into every pin. The lane's abstract is therefore clipped to its outline
 as it is written (``flow/lib/clip_abstract.py``), and the tile reads it as
-handed off. The lane's own metal does pass that edge in ten places: the
-supply via stacks on the rail along it stand half outside, up to 23 nm on
-M5 and 17 nm on M3. The views step reads the lane's GDS and lists each
-shape past the outline, from V2 up, beside the abstract
-(``agg_lane_outside.txt``), and the tile's detailed routing, in the routing
-stage, the final stage and the ECO revision's stage, takes each as a
-routing obstruction around every lane, so that the router keeps its
+handed off. The lane's own metal does pass that edge: the row rail along it
+(M1, V1 and M2) stands 9 nm outside, and the ten supply via stacks on that
+rail up to 23 nm on M5 and 17 nm on M3. The views step reads the lane's GDS
+and lists each shape past the outline, on every routing layer, beside the
+abstract (``agg_lane_outside.txt``), and the tile's detailed routing, in
+the routing stage, the final stage and the ECO revision's stage, takes each
+as a routing obstruction around every lane, so that the router keeps its
 spacing to them. The obstructions are removed before the database is
 saved, and no other step reads the list, so placement, the clock tree and
-global routing are as they were without it. M1, V1 and M2 past the edge
-are the row rail, which the tile's row along that edge shares.
+global routing are as they were without it.
 
 The scripts take the lane count and the lane size from the netlist and the
 lane abstract, so the tile follows a new lane outline when the lane's views

@@ -37,8 +37,8 @@ revisions: the ECO revision places the base's lane views and GDS, and
      - ``build/agg_tile_eco/views/agg_tile_eco.lef``
      - ``build/agg_lane/views/agg_lane.lef``
    * - Shapes past the outline
-     - ``build/agg_tile/views/agg_tile_outside.txt``
-     - not written: the revision's abstract is not clipped
+     - not written: the abstract is not clipped
+     - not written: the abstract is not clipped
      - ``build/agg_lane/views/agg_lane_outside.txt``
    * - Liberty, slow, typical and fast
      - ``build/agg_tile/views/agg_tile_CORNER.lib``
@@ -66,14 +66,13 @@ the SPEF of every corner holds the same routed parasitics. The abstract of
 the lane gives each supply strap as pieces joined at multiples of 5.4 um,
 the tile's M6 pitch, so that a drop analysis draws the lane's current along
 its straps. Both revisions' tile abstracts name the macro ``agg_tile``.
-The abstracts of the lane and of the base tile are clipped to their
-outlines, and the ECO revision's keeps the obstructions that the writer
-bloats past it; the shapes that the layout draws past the outline (on the lane,
-the supply via stacks on the rail along its spine-side edge, up to 23 nm
-out) are listed beside each clipped abstract, one per line with its layer and
-corners in um from the block's origin, and a parent's router must keep its
-spacing to them: the tile's detailed routing takes the lane's list as
-routing obstructions.
+The lane's abstract is clipped to its outline, and the shapes that the
+lane's layout draws past it (the row rail along its spine-side edge, 9 nm
+out, and the supply via stacks on it, up to 23 nm out) are listed beside
+it, one per line with its layer and corners in um from the lane's origin.
+A parent's router must keep its spacing to them: the tile's detailed
+routing takes the list as routing obstructions. Both revisions' tile
+abstracts keep the obstructions that the writer bloats past the outline.
 
 The kit's SRAM macro has a typical timing view only, so every figure that
 rests on the SRAM arcs, at every corner, is an estimate.

@@ -86,8 +86,8 @@ $(TILE)/5_1_grt.odb: $(TILE)/stamps/5_1_grt
 	@scripts/check_log.sh $(TILE)/logs/5_1_grt.log '$(SDC_WARNING_PATTERN)'
 	@cat $(TILE)/reports/5_1_grt.rpt
 
-$(TILE)/stamps/5_route: $(TILE)/5_1_grt.odb FORCE
-	@scripts/stamp.sh $@ "" $< $(agg_tile_DESIGN_FILES)
+$(TILE)/stamps/5_route: $(TILE)/5_1_grt.odb $(call macro_outside,agg_tile) FORCE
+	@scripts/stamp.sh $@ "" $< $(agg_tile_DESIGN_FILES) $(call macro_outside,agg_tile)
 
 $(TILE)/5_route.odb: $(TILE)/stamps/5_route
 	@echo "detailed route of agg_tile"
@@ -98,8 +98,8 @@ $(TILE)/5_route.odb: $(TILE)/stamps/5_route
 $(TILE)/5_route.def $(TILE)/5_route.spef: $(TILE)/5_route.odb
 
 # ECO on the routed layout, fill, and the final database, DEF, netlist and parasitics
-$(TILE)/stamps/6_final: $(TILE)/5_route.odb FORCE
-	@scripts/stamp.sh $@ "" $< $(agg_tile_DESIGN_FILES)
+$(TILE)/stamps/6_final: $(TILE)/5_route.odb $(call macro_outside,agg_tile) FORCE
+	@scripts/stamp.sh $@ "" $< $(agg_tile_DESIGN_FILES) $(call macro_outside,agg_tile)
 
 $(TILE)/6_final.odb: $(TILE)/stamps/6_final
 	@echo "eco and fill of agg_tile"

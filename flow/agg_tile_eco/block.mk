@@ -10,7 +10,7 @@ ECO_FILES = $(wildcard flow/agg_tile_eco/*.tcl) $(wildcard constraints/eco/*.sdc
     flow/agg_tile/setup.tcl $(LAYOUT_BASE) $(wildcard $(PNR_HOOKS)/eco/*.tcl)
 
 # the revision starts from the base's routed tile
-$(ECO)/stamps/6_final: $(TILE)/6_final.odb $(TILE)/final.spef FORCE
+$(ECO)/stamps/6_final: $(TILE)/6_final.odb $(TILE)/final.spef $(call macro_outside,agg_tile) FORCE
 	@scripts/stamp.sh $@ "" $(TILE)/6_final.odb $(TILE)/final.spef $(ECO_FILES) $(KIT_FILES) \
 	    $(agg_tile_MACRO_LEFS) $(agg_tile_MACRO_LIBS) $(agg_tile_MACRO_FAST_LIBS) $(call macro_outside,agg_tile)
 

@@ -56,18 +56,18 @@ def main():
             sys.exit("error: --gds and --outside go together")
         shapes = outside_shapes(args.gds, text, width, height)
         with open(args.outside, "w") as out:
-            out.write(f"# {len(shapes)} shapes of the layout past its outline of {width:g} x {height:g} um, from V2 up,\n"
+            out.write(f"# {len(shapes)} shapes of the layout past its outline of {width:g} x {height:g} um, M1 and up,\n"
                       "# in um from the block's origin, written by flow/lib/clip_abstract.py: LAYER X0 Y0 X1 Y1\n")
             out.writelines(f"{layer} {x0:.3f} {y0:.3f} {x1:.3f} {y1:.3f}\n" for layer, x0, y0, x1, y1 in shapes)
         print(f"wrote {args.outside}: {len(shapes)} shapes past the outline")
 
 
-# Clipped to the outline, the abstract leaves out what the layout draws past it: the supply via stacks on the rail
-# along the block's edge stand half outside it (17 nm of M3 on the lane), and a parent's router, not told of them,
-# put a via's M3 end 14 nm from one. Those shapes, from V2 up, are listed beside the abstract, and the parent's
-# detailed routing takes them as obstructions. M1, V1 and M2 are left out: they carry the row rail, which the
-# parent's row along that edge shares.
-GDS_LAYERS = {"V2": (25, 0), "M3": (30, 0), "V3": (35, 0), "M4": (40, 0), "V4": (45, 0), "M5": (50, 0),
+# Clipped to the outline, the abstract leaves out what the layout draws past it: the row rail along the block's
+# edge and the supply via stacks on it stand half outside it (9 nm of M1 and M2 and 17 nm of M3 on the lane), and a
+# parent's router, not told of them, put a via's M3 end 14 nm from one, and an M2 wire 9 nm from the rail. Those
+# shapes, on every routing layer, are listed beside the abstract, and the parent's detailed routing takes them as
+# obstructions.
+GDS_LAYERS = {"M1": (19, 0), "V1": (21, 0), "M2": (20, 0), "V2": (25, 0), "M3": (30, 0), "V3": (35, 0), "M4": (40, 0), "V4": (45, 0), "M5": (50, 0),
               "V5": (55, 0), "M6": (60, 0), "V6": (65, 0), "M7": (70, 0), "V7": (75, 0), "M8": (80, 0),
               "V8": (85, 0), "M9": (90, 0)}
 
