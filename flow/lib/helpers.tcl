@@ -361,10 +361,11 @@ proc marker_nets {report} {
     return [lsort -unique $nets]
 }
 
-# The shapes that a hardened block draws past its outline (the supply via stacks on the rail along its edge), listed
-# beside its abstract by flow/lib/clip_abstract.py, as routing obstructions around each of its instances, for the
-# detailed router to keep its spacing to. The abstract is clipped to the outline, and the list is read at detailed
-# routing only, where no other step sees it. A block built in this flow must have its list. Returns the obstructions.
+# The shapes that a hardened block draws past its outline (the row rail along its edge and the supply via stacks on
+# it), listed beside its abstract by flow/lib/clip_abstract.py, as routing obstructions around each of its instances,
+# for the detailed router to keep its spacing to. The abstract is clipped to the outline, and the list is read at
+# detailed routing only, where no other step sees it. A block built in this flow must have its list. Returns the
+# obstructions.
 proc add_outside_obstructions {} {
     set block [ord::get_db_block]
     set tech [[ord::get_db] getTech]
