@@ -30,8 +30,9 @@ $(ECO)/reports/timing_%.rpt: $(ECO)/6_final.odb constraints/eco/agg_tile_eco_%.s
 	@mv -f $@.new $@
 	@cat $@
 
-# GDS by the base's scripts, with the base lane's own GDS
-$(ECO)/final.gds: $(ECO)/final.def $(LANE)/final.gds scripts/def2gds.py flow/agg_tile/merge_lane_gds.py
+# GDS by the base's scripts, with the base lane's own GDS; after the database, whose DEF make would otherwise judge by
+# the date it had before the stage ran
+$(ECO)/final.gds: $(ECO)/6_final.odb $(ECO)/final.def $(LANE)/final.gds scripts/def2gds.py flow/agg_tile/merge_lane_gds.py
 	@echo "GDS of agg_tile_eco"
 	python3 scripts/def2gds.py --def $(ECO)/final.def --lyt $(KLAYOUT_TECH) \
 	    --lef $(TILE_GDS_LEFS) --gds $(CELL_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)|agg_lane' \
@@ -42,8 +43,8 @@ $(ECO)/final.gds: $(ECO)/final.def $(LANE)/final.gds scripts/def2gds.py flow/agg
 	@mv -f $@.new $@
 	@tail -2 $(ECO)/logs/gds.log
 
-$(ECO)/agg_tile_eco.png: $(ECO)/final.def scripts/save_image.tcl
-	IMAGE_DEF=$< IMAGE_PNG=$@.large.png IMAGE_WIDTH=$$((2 * $(agg_tile_IMAGE_WIDTH))) MACRO_LEFS="$(agg_tile_MACRO_LEFS)" \
+$(ECO)/agg_tile_eco.png: $(ECO)/6_final.odb $(ECO)/final.def scripts/save_image.tcl
+	IMAGE_DEF=$(ECO)/final.def IMAGE_PNG=$@.large.png IMAGE_WIDTH=$$((2 * $(agg_tile_IMAGE_WIDTH))) MACRO_LEFS="$(agg_tile_MACRO_LEFS)" \
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit scripts/save_image.tcl > $(ECO)/logs/routed_image.log 2>&1
 	magick $@.large.png -resize $(agg_tile_IMAGE_WIDTH)x -colors 64 $@
 	@rm -f $@.large.png
