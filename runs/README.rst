@@ -412,3 +412,43 @@ that sign-off judges.
      - 0
      - 0
      - 137,106 die
+   * - 2026-12-26
+     - ``2026-12-26-short-edge-gap.rst``
+     - ``agg_tile``, V2 and up of the lane's shapes past its outline as routing obstructions
+     - GDS, sign-off stopped at DRC (the own rule's ``M2.S.1.short``, 1 marker), flat timing
+     - +4.2 ps (flat -2.4 ps)
+     - 0
+     - +11.0 ps
+     - 0
+     - 1
+     - 137,106 die
+   * - 2026-12-26
+     - ``2026-12-26-short-edge-gap.rst``
+     - ``agg_lane``, final DEF equal to the last
+     - sign-off PASS (28 checks)
+     - +324.6 ps
+     - 0
+     - +10.3 ps
+     - 0
+     - 0
+     - 11,649 die, 4,781 cells
+   * - 2026-12-27
+     - ``2026-12-26-short-edge-gap.rst``
+     - ``agg_tile``, every routing layer of the lane's shapes past its outline as routing obstructions
+     - GDS, views, sign-off PASS (29 checks), own checks
+     - +6.9 ps (flat +0.7 ps)
+     - 0
+     - +11.0 ps
+     - 0
+     - 0
+     - 137,106 die, 9,211 cells
+   * - 2026-12-27
+     - ``2026-12-26-short-edge-gap.rst``
+     - ``agg_tile`` ECO revision on that base
+     - GDS, views, own checks, sign-off PASS (30 checks)
+     - +6.9 ps (memory port outputs +97.9 ps at 55%)
+     - 0
+     - +11.0 ps
+     - 0
+     - 0
+     - 137,106 die

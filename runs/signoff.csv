@@ -27,19 +27,19 @@ agg_tile,bench_spill_ingress_pairs_per_cycle,4
 agg_tile,bench_spill_random_records_per_cycle,3.98
 agg_tile,bench_spill_sustained_records_per_cycle,4
 agg_tile,bench_spill_window_records_per_cycle,2.904
-agg_tile,cell_area_um2,9211.48
+agg_tile,cell_area_um2,9210.58
 agg_tile,core_area_um2,137070
 agg_tile,die_area_um2,137106
 agg_tile,excepted_endpoints,832
 agg_tile,exceptions,6
-agg_tile,hold_slack_ns,0.010977
+agg_tile,hold_slack_ns,0.010988
 agg_tile,max_delays_ns,1
 agg_tile,period_ns,1.111
-agg_tile,power_mw,428.586
-agg_tile,setup_slack_ns,0.01069
+agg_tile,power_mw,428.593
+agg_tile,setup_slack_ns,0.006901
 agg_tile,synth_cells,40056
 agg_tile,timed_endpoints,52151
-agg_tile,wire_length_um,901436
+agg_tile,wire_length_um,901977
 agg_tile_eco,bench_cycles,4130
 agg_tile_eco,bench_replay_in_order_records_per_cycle,3.632
 agg_tile_eco,bench_replay_records_per_cycle,3.708
@@ -48,17 +48,17 @@ agg_tile_eco,bench_spill_ingress_pairs_per_cycle,4
 agg_tile_eco,bench_spill_random_records_per_cycle,3.98
 agg_tile_eco,bench_spill_sustained_records_per_cycle,4
 agg_tile_eco,bench_spill_window_records_per_cycle,2.904
-agg_tile_eco,cell_area_um2,9211.89
-agg_tile_eco,cells_disturbed,397
+agg_tile_eco,cell_area_um2,9210.58
+agg_tile_eco,cells_disturbed,291
 agg_tile_eco,core_area_um2,137070
 agg_tile_eco,die_area_um2,137106
 agg_tile_eco,excepted_endpoints,832
 agg_tile_eco,exceptions,6
-agg_tile_eco,hold_slack_ns,0.010977
+agg_tile_eco,hold_slack_ns,0.010988
 agg_tile_eco,max_delays_ns,1
 agg_tile_eco,period_ns,1.111
-agg_tile_eco,power_mw,428.59
-agg_tile_eco,setup_slack_ns,0.01069
+agg_tile_eco,power_mw,428.596
+agg_tile_eco,setup_slack_ns,0.006897
 agg_tile_eco,synth_cells,40056
 agg_tile_eco,timed_endpoints,52151
-agg_tile_eco,wire_length_um,918880
+agg_tile_eco,wire_length_um,919374
